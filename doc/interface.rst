@@ -1,0 +1,421 @@
+GAYAL-DPC interface
+===================
+
+This page defines what is seen at the ports of ``gayal_dpc`` and what the
+configuration registers do. It is written so that a testbench and the
+reference model can be built from it alone. Times are given in core cycles
+of ``core_clk`` (941.176 ps) unless another clock is named.
+
+Ports
+-----
+
+Every port has a synchronous meaning on the clock named in the table, except
+the resets, which are asynchronous and are synchronized inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 
+     - Core clock, 1.0625 GHz, from the line transmit PLL.
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core reset, active low.
+   * - ``lane_clk0`` .. ``lane_clk3``
+     - in
+     - 
+     - Recovered host lane clocks, 265.625 MHz each, frequency-locked to the
+       core reference with unknown and wandering phase.
+   * - ``lane_data0[49:0]`` .. ``lane_data3[49:0]``
+     - in
+     - lane_clkN
+     - One lane word per rising edge of the lane's own clock.
+   * - ``lane_rst_n0`` .. ``lane_rst_n3``
+     - in
+     - async
+     - Lane reset, active low, one per lane.
+   * - ``dac_code[191:0]``
+     - out
+     - core_clk
+     - 24 codes per core cycle. The code of slot ``s`` is
+       ``dac_code[8*s+7:8*s]``, 8-bit offset binary.
+   * - ``dac_frame``
+     - out
+     - core_clk
+     - High in the cycle whose codes come from lane 0's marker word.
+   * - ``mute``
+     - in
+     - core_clk
+     - Mute request from the chip controller, active high.
+   * - ``stat_locked``
+     - out
+     - core_clk
+     - The four lanes are aligned and the stream is running.
+   * - ``stat_muted``
+     - out
+     - core_clk
+     - The DAC port is muted, for any reason.
+   * - ``stat_lane_fault[3:0]``
+     - out
+     - core_clk
+     - Sticky. Bit ``N`` is set when lane ``N`` caused a loss of lock or a
+       failed lock attempt.
+   * - ``stat_crc_err``
+     - out
+     - core_clk
+     - Sticky. A configuration frame failed its CRC.
+   * - ``stat_parity_err``
+     - out
+     - core_clk
+     - Sticky. A table entry read for a valid output word failed its parity
+       check.
+   * - ``scan_en``
+     - in
+     - test clock
+     - Scan shift enable. Also the test enable of every clock gate.
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in, out
+     - test clock
+     - Twelve scan chains. ``scan_out`` is low in the RTL and is driven once
+       the chains are stitched.
+
+Lane words
+----------
+
+A lane word carries 24 PAM4 symbols and two control bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - ``[2k+1:2k]``
+     - Symbol ``k`` of the word, ``k`` = 0 to 23, symbol 0 first in time.
+       The value is the PAM4 level number 0 to 3.
+   * - ``[48]``
+     - Alignment marker. Set in exactly one word of every 64 on each lane.
+   * - ``[49]``
+     - Configuration bit. Only lane 0's configuration bits are used.
+
+The host sends the four lanes with their markers in the same frame position,
+with up to 4 lane words of skew between the earliest and the latest lane, and
+each lane may then wander by up to one word either way from its position at
+lock.
+
+Aligned stream
+--------------
+
+Once locked, the block reads one lane word per core cycle, taking the lanes in
+the order 0, 1, 2, 3, 0, 1 and so on. The four marker words are read in one
+such round, lane 0's first. We number the words of this stream ``s`` = 0, 1,
+2 and so on, from lane 0's marker word at lock, so that stream word
+``4f + N`` is word ``f`` of lane ``N`` after its marker. The gearbox register
+takes stream word ``s`` at core edge ``G(s) = G(0) + s``. There are no
+bubbles while lock holds.
+
+Samples are numbered ``n = 24*s + k`` for slot ``k`` of word ``s``. Sample
+``n`` has the symbol ``sym(n)`` and drives DAC phase ``p(n) = n mod 4``, which
+equals ``k mod 4``.
+
+Correction
+----------
+
+Each sample is corrected by a table lookup and a per-phase FIR.
+
+1. The table index is ``idx(n) = {sym(n-3), sym(n-2), sym(n-1), sym(n)}``,
+   so ``idx[1:0]`` is the current symbol. Slots 0 to 2 take the preceding
+   symbols from the end of the previous stream word.
+2. The table entry ``T[p(n)][idx(n)]`` holds a 12-bit level term and a 12-bit
+   glitch term, both two's complement.
+3. The sample is ``x(n) = L[p(n)][sym(n)] + level + glitch``, where ``L`` are
+   the 12-bit two's complement nominal levels. ``x`` is a 14-bit two's
+   complement value with 4 fraction bits, in DAC steps. It cannot overflow.
+4. The filter output is
+
+   ``y(n) = sum over j = 0 .. TAPS-1 of C[p(n)][j] * x(n + j - H)``,
+   with ``H = TAPS / 2`` rounded down.
+
+   ``C`` are 10-bit two's complement coefficients with 8 fraction bits.
+   With ``TAPS`` = 3 the taps are ``x(n-1)``, ``x(n)`` and ``x(n+1)``; with 2
+   they are ``x(n-1)`` and ``x(n)``; with 4 they are ``x(n-2)`` to ``x(n+1)``.
+5. The code is ``v = floor((y + 2048) / 4096)``, which rounds half up,
+   limited to the range -128 to 127, plus 128. So ``8'h80`` is the middle
+   code, and it is also the mute code.
+
+The block is built with ``TAPS`` = 3.
+
+Pipeline and latency
+--------------------
+
+Stream word ``s`` is read from its lane buffer in the cycle that ends at
+``G(s)``. Its codes are on ``dac_code`` from edge ``G(s) + 8``, so the latency
+from the buffer read to the DAC port register is 9 core cycles. It depends on
+nothing else and is the same after every lock.
+
+Configuration
+-------------
+
+Configuration packets arrive on lane 0's configuration bit, one packet per
+64-word marker frame. Frame ``F`` consists of lane 0 words ``64F`` to
+``64F + 63``, counted from the marker word at lock. Word ``64F + i`` carries
+packet bit ``63 - i``, so the packet is sent most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Packet bits
+     - Field
+     - Meaning
+   * - ``[63:56]``
+     - command
+     - See the command table.
+   * - ``[55:40]``
+     - address
+     - Command-specific.
+   * - ``[39:8]``
+     - data
+     - Command-specific.
+   * - ``[7:0]``
+     - CRC
+     - CRC-8 over bits ``[63:8]``, polynomial ``x^8 + x^2 + x + 1`` (0x07),
+       initial value 0xFF, most significant bit first, no reflection and no
+       final inversion.
+
+A frame of 64 zero bits is the idle pattern and is ignored without an error.
+Any other frame whose CRC does not match is discarded and sets
+``stat_crc_err``. A frame counts only if all 64 of its words were read while
+lock held. A frame cut by a loss of lock or by a core reset is discarded
+without an error.
+
+As an example, the all-zero NOP command with address 0 and data 0 has the
+CRC 0x44 (computed bit by bit over the 56 zero bits from 0xFF), so the frame
+``0x00_0000_00000000_44`` is a valid NOP, while an idle lane sends all zeros.
+A TABLE command with address 0x0123 and data 0x00ABCDEF has the CRC 0x53.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Command
+     - Name
+     - Action
+   * - 0x00
+     - NOP
+     - Nothing.
+   * - 0x01
+     - TABLE
+     - Writes table entry ``address[7:0]`` of phase ``address[9:8]`` with
+       level term ``data[11:0]`` and glitch term ``data[23:12]``. With
+       ``address[10]`` set, the entry is written in all four phases at once.
+       With ``address[15]`` set, parity bit 0 of the stored entry is
+       inverted, which makes a later read of it fail the parity check (a test
+       feature).
+   * - 0x02
+     - LEVEL
+     - Writes nominal level ``L[address[3:2]][address[1:0]]`` with
+       ``data[11:0]``. With ``address[4]`` set, all four phases at once.
+   * - 0x03
+     - COEF
+     - Writes coefficient ``C[address[3:2]][address[1:0]]`` with
+       ``data[9:0]``. A tap number of ``TAPS`` or more writes nothing. With
+       ``address[4]`` set, all four phases at once.
+   * - 0x04
+     - MUTE
+     - Sets the configuration mute bit to ``data[0]``.
+   * - 0x05
+     - CLEAR
+     - Clears ``stat_lane_fault``, ``stat_crc_err`` and ``stat_parity_err``.
+   * - others
+     - 
+     - Nothing.
+
+Address and data bits that a command does not name are ignored.
+
+Configuration registers
+-----------------------
+
+The registers are written only by packets and cannot be read back. A core
+reset restores the defaults below, and leaves the tables as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 44
+
+   * - Register
+     - Width
+     - Default
+     - Notes
+   * - ``T[p][i]``, p = 0..3, i = 0..255
+     - 32
+     - none
+     - ``{parity[7:0], glitch[11:0], level[11:0]}`` in the table macros.
+       Contents after power-up are unknown.
+   * - ``L[p][v]``, v = 0..3
+     - 12
+     - -1536, -512, 512, 1536 for v = 0..3
+     - Equal steps of 64 DAC codes.
+   * - ``C[p][j]``, j = 0..TAPS-1
+     - 10
+     - 256 for ``j = H``, else 0
+     - 256 is a gain of 1.0.
+   * - mute bit
+     - 1
+     - 1
+     - The block starts muted after a core reset.
+
+The parity bits protect the stored entry in 3-bit groups. Bit ``g`` of the
+parity is the even parity (the exclusive OR) of entry bits ``[3g+2:3g]``, for
+``g`` = 0 to 7, so that each 3-bit group together with its parity bit has an
+even number of ones.
+
+When a write takes effect
+-------------------------
+
+Let ``e`` be the stream word that carries the last bit of a packet (lane 0
+word ``64F + 63``). Its effect starts at a fixed stream word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Command
+     - Effect
+   * - TABLE
+     - Words ``s >= e + 4`` read the new entry; words up to ``e + 3`` read
+       the old one. This holds for every sample of those words, in all six
+       table copies of the phase, including a read of the same entry or of
+       the other entry in the same macro row in the same cycle as the write.
+   * - LEVEL
+     - Samples of words ``s >= e + 2`` use the new level.
+   * - COEF
+     - A product ``C[p][j] * x(m)`` uses the new coefficient when sample
+       ``m`` belongs to a word ``s >= e + 1``. Around a change, one output can
+       therefore mix old and new coefficients, exactly as this rule gives.
+   * - MUTE
+     - The mute bit changes after edge ``G(e) + 3``. See below for what the
+       port does.
+   * - CLEAR
+     - The flags clear after edge ``G(e) + 3``. An event that sets a flag in
+       the same cycle wins over the clear.
+
+Writes made while muted land normally and take effect by the same rule.
+
+Muting
+------
+
+The DAC port is muted while any of the following holds: the ``mute`` pin,
+the configuration mute bit, or loss of lock. While muted every code is
+``8'h80`` and ``dac_frame`` is low. Muting also stops the clocks of the 24
+slots, so the stream and the configuration path keep running while the
+correction datapath is idle.
+
+The mute state is a register ``muted`` that loads, at every edge, the OR of
+the ``mute`` pin as registered at the previous edge, the configuration mute
+bit and the lack of lock.
+
+* Entry. With ``mute`` sampled high at edge ``m``, the port shows ``8'h80``
+  from edge ``m + 2``.
+* Exit. With ``mute`` sampled low at edge ``m`` (and the other causes
+  absent), the slot clocks run again from edge ``m + 2``. The port stays at
+  ``8'h80`` until edge ``m + 9`` and shows corrected codes from edge
+  ``m + 10``.
+* Exit by the MUTE command works the same way, counted from ``muted``
+  falling after edge ``G(e) + 4``: corrected codes start with stream word
+  ``e + 5`` at edge ``G(e) + 13``.
+
+In general, word ``s`` reaches the port with its corrected codes if and only
+if ``muted`` was low before every edge from ``G(s)`` to ``G(s) + 8`` and
+words ``s - 1``, ``s`` and ``s + 1`` were read while locked. Otherwise its
+codes are ``8'h80``. This rule makes sure that every table read, preceding
+symbol and neighbour product of a word shown at the port was made with the
+slot clocks running.
+
+Parity check
+------------
+
+Every table read is checked. A mismatch sets ``stat_parity_err`` only for a
+word that reaches the port with its corrected codes. The codes of that word
+are still computed from the stored level and glitch terms. So stale macro
+outputs left from before a mute, or random contents read while the slots
+were idle, never set the flag.
+
+Lock
+----
+
+After a core reset, or after a loss of lock, the block searches each lane's
+buffer for a marker word, and locks when all four lanes have shown one within
+64 core cycles of each other. It places the reads so that the latest lane's
+marker word is read 5 core cycles after it became visible in the core through
+the synchronized write pointer, and the four marker words fall in one rotation
+round. The specification derives why 5 cycles and an 8-word buffer cover
+4 words of skew plus one word of wander either way.
+
+While locked, lock is lost, ``stat_locked`` falls, the port mutes and
+``stat_lane_fault[N]`` is set, when lane ``N`` does one of the following:
+
+* the word to be read has not yet been shown written by the synchronized
+  pointer (underflow);
+* three cycles after the read, the synchronized pointer shows the word that
+  overwrites it, eight words later, as written (overflow);
+* its marker bit is set in any word other than the first of each 64, or is
+  clear in that first word (a slipped lane);
+* its reset is asserted.
+
+The port is muted before the first word read after the fault reaches it. A
+new search then starts at once. A lock attempt in which not all four lanes
+show a marker within 64 cycles of the first also sets the fault bit of each
+missing lane, and the search starts again.
+
+Resets
+------
+
+Each reset acts on its own domain and is applied synchronously after a
+two-stage synchronizer. No port accepts a transfer while the logic behind it
+is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - Takes the core out of lock and mutes the port. The configuration
+       registers return to their defaults, the status flags clear and
+       ``stat_muted`` is high. Every slot clock runs while the reset lasts,
+       so gated registers reset too. Table contents and the lane write sides
+       are untouched. The core leaves reset at the second rising edge of
+       ``core_clk`` after ``rst_core_n`` rises, and then searches for lock.
+   * - ``lane_rst_nN``
+     - Stops the writes of lane ``N`` and clears its write pointer. The
+       lane's reset is also synchronized on ``core_clk``, so the core sees it
+       even when ``lane_clkN`` has stopped. If locked, the core drops lock,
+       mutes and sets ``stat_lane_fault[N]``. It ignores the lane's pointer
+       while the reset lasts and for 32 core cycles after it ends in the core,
+       and then searches for lock. The first lane word written is the one
+       sampled at the third rising edge of ``lane_clkN`` after
+       ``lane_rst_nN`` rises.
+
+Lane data presented while its lane is in reset is dropped. The ``mute`` pin is
+sampled from the first edge after the core leaves reset.
+
+A stopped lane clock, with or without its reset, looks like an underflow to
+the core, which drops lock and mutes within 8 core cycles of the first word
+that is missing.
+
+Status outputs
+--------------
+
+All ``stat_*`` outputs are registered. After a core reset ``stat_locked`` is
+low, ``stat_muted`` is high and the sticky flags are clear. A sticky flag is
+set within 12 core cycles of its cause and stays set until a CLEAR packet or a
+core reset.
