@@ -353,27 +353,45 @@ Lock
 
 After a core reset, or after a loss of lock, the block searches each lane's
 buffer for a marker word, and locks when all four lanes have shown one within
-64 core cycles of each other. It places the reads so that the latest lane's
-marker word is read 5 core cycles after it became visible in the core through
-the synchronized write pointer, and the four marker words fall in one rotation
-round. The specification derives why 5 cycles and an 8-word buffer cover
-4 words of skew plus one word of wander either way.
+24 core cycles of each other. Only words that become visible after the search
+starts count. For each lane it records ``t_N``, the edge at
+which the second synchronizer stage first holds a write pointer that shows the
+lane's marker word as written. The rotation then starts at
+``R = max over N of (t_N - N) + 5``, and lane ``N``'s marker word is read at
+edge ``R + N``, lane 0 first, so the four marker words fall in one rotation
+round. Lock rises at the edge at which the gearbox register takes lane 0's
+marker word, ``G(0) = R``. The specification's section on the buffer depth budget shows how this
+margin and the checks below cover 4 words of skew plus one word of wander
+either way.
 
 While locked, lock is lost, ``stat_locked`` falls, the port mutes and
 ``stat_lane_fault[N]`` is set, when lane ``N`` does one of the following:
 
 * the word to be read has not yet been shown written by the synchronized
   pointer (underflow);
-* three cycles after the read, the synchronized pointer shows the word that
+* two cycles after the read, the synchronized pointer shows the word that
   overwrites it, eight words later, as written (overflow);
 * its marker bit is set in any word other than the first of each 64, or is
   clear in that first word (a slipped lane);
-* its reset is asserted.
+* its reset is asserted;
+* its synchronized write pointer moves by anything other than one word.
 
-The port is muted before the first word read after the fault reaches it. A
-new search then starts at once. A lock attempt in which not all four lanes
-show a marker within 64 cycles of the first also sets the fault bit of each
-missing lane, and the search starts again.
+A slipped lane is found at its next marker position, so up to 63 of its words
+after the slip can reach the port before lock falls. Nothing in a lane word
+shows a slip earlier.
+
+The port is muted before any word whose codes depend on the faulty word
+(its own or a neighbour's) reaches it. A new search then starts at once. A
+lock attempt in which not all four lanes show a marker within 24 cycles of the
+first is dropped without a fault, and the search starts again at the next
+marker. A lane that shows no marker for 288 core cycles of search (a frame
+plus the skew) sets its fault bit.
+
+The host must keep the four lanes within 4 words of each other whenever the
+block locks, after power-up or after any loss of lock, and each lane within
+one word of its position at the last lock while locked. The 8-word buffers
+cover exactly this, and a relock with more skew than 4 words overflows and
+is dropped again.
 
 Resets
 ------
@@ -401,16 +419,21 @@ is in reset.
        even when ``lane_clkN`` has stopped. If locked, the core drops lock,
        mutes and sets ``stat_lane_fault[N]``. It ignores the lane's pointer
        while the reset lasts and for 32 core cycles after it ends in the core,
-       and then searches for lock. The first lane word written is the one
-       sampled at the third rising edge of ``lane_clkN`` after
-       ``lane_rst_nN`` rises.
+       and also for 32 core cycles after any pointer change other than one
+       word, and then searches for lock. The reset must be held for at least
+       three rising edges of ``lane_clkN`` with the clock running. The first
+       lane word written is then the one sampled at the third rising edge of
+       ``lane_clkN`` after ``lane_rst_nN`` rises. A shorter pulse, or one
+       during which the clock stops, may reset the lane side late, when the
+       clock runs again. The pointer then jumps, which drops lock if held
+       and restarts the 32 cycles.
 
 Lane data presented while its lane is in reset is dropped. The ``mute`` pin is
 sampled from the first edge after the core leaves reset.
 
 A stopped lane clock, with or without its reset, looks like an underflow to
-the core, which drops lock and mutes within 8 core cycles of the first word
-that is missing.
+the core. Lock falls two core cycles after the read of the first word that was
+never written, and that word never reaches the port with corrected codes.
 
 Status outputs
 --------------

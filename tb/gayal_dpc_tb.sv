@@ -1,0 +1,1509 @@
+// Self-checking top-level testbench of gayal_dpc
+module gayal_dpc_tb;
+  import gayal_dpc_model_pkg::*;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam int TAPS = 3;
+  localparam int LANES = 4;
+  localparam longint CORE_ORIGIN_PS = 1000;
+  localparam longint LANE_ORIGIN_PS = 3000;
+  localparam longint DRIVE_DELAY_PS = 1500;
+  localparam longint PIN_DELAY_PS = 100;
+  localparam int FLAG_BOUND = 12;
+  localparam int FLAG_LAG = 4;
+  localparam int MUTE_BOUND = 8;
+  localparam int LANE_HOLD = 32;
+
+  // Word 1 or word 2 may be the first shown after a lock, as the lock term of muted can clear
+  // before or after the edge that reads word 0. It must be the same after every lock.
+  localparam int FIRST_WORD_REQUIRED = 2;
+  localparam int MAX_ERRORS = 10;
+  localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
+
+  // ports
+
+  logic core_clk = 0;
+  logic rst_core_n = 0;
+  logic lane_clk[LANES] = '{0, 0, 0, 0};
+  logic [49:0] lane_data[LANES] = '{50'h0, 50'h0, 50'h0, 50'h0};
+  logic [3:0] lane_rst_n = 4'h0;
+  logic mute = 0;
+  logic scan_en = 0;
+  logic [11:0] scan_in = 12'h0;
+  wire [191:0] dac_code;
+  wire dac_frame;
+  wire stat_locked;
+  wire stat_muted;
+  wire [3:0] stat_lane_fault;
+  wire stat_crc_err;
+  wire stat_parity_err;
+  wire [11:0] scan_out;
+
+  gayal_dpc dut (
+      .core_clk(core_clk),
+      .rst_core_n(rst_core_n),
+      .lane_clk0(lane_clk[0]),
+      .lane_clk1(lane_clk[1]),
+      .lane_clk2(lane_clk[2]),
+      .lane_clk3(lane_clk[3]),
+      .lane_data0(lane_data[0]),
+      .lane_data1(lane_data[1]),
+      .lane_data2(lane_data[2]),
+      .lane_data3(lane_data[3]),
+      .lane_rst_n0(lane_rst_n[0]),
+      .lane_rst_n1(lane_rst_n[1]),
+      .lane_rst_n2(lane_rst_n[2]),
+      .lane_rst_n3(lane_rst_n[3]),
+      .dac_code(dac_code),
+      .dac_frame(dac_frame),
+      .mute(mute),
+      .stat_locked(stat_locked),
+      .stat_muted(stat_muted),
+      .stat_lane_fault(stat_lane_fault),
+      .stat_crc_err(stat_crc_err),
+      .stat_parity_err(stat_parity_err),
+      .scan_en(scan_en),
+      .scan_in(scan_in),
+      .scan_out(scan_out)
+  );
+
+  // run control
+
+  string test_name = "workload";
+  real period_ps = 941.176;
+  longint seed = 1;
+  longint watchdog_cycles = 20000;
+  int errors = 0;
+  string first_error = "";
+  bit finished = 0;
+
+  dpc_model model;
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (first_error == "") first_error = message;
+    if (errors <= MAX_ERRORS) $display("ERROR edge %0d (%0d ns): %s", cycle, $time / 1000, message);
+    if (errors >= MAX_ERRORS) finish_run();
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d ns] %s: %s", $time / 1000, test_name, message);
+  endfunction
+
+  // deterministic source, independent of $urandom so every start repeats it
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  // core clock
+
+  longint cycle = -1;
+
+  function automatic longint core_time(longint edge_index);
+    return CORE_ORIGIN_PS + longint'(real'(edge_index) * period_ps);
+  endfunction
+
+  task automatic wait_until(longint time_ps);
+    if (time_ps > $time) #(time_ps - $time);
+  endtask
+
+  initial begin : core_clock
+    #0;
+    forever begin
+      wait_until(core_time(cycle + 1));
+      cycle = cycle + 1;
+      if (model != null) model.pin(cycle, mute);
+      core_clk = 1;
+      wait_until(core_time(cycle) + longint'(period_ps / 2.0));
+      core_clk = 0;
+    end
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // drive a core_clk input just after an edge, so the next edge samples it
+  task automatic after_edge();
+    @(posedge core_clk);
+    #(PIN_DELAY_PS);
+  endtask
+
+  // lane sources
+
+  real lane_phase[LANES] = '{0.0, 0.0, 0.0, 0.0};
+  real lane_wander[LANES] = '{0.0, 0.0, 0.0, 0.0};
+  real wander_target[LANES] = '{0.0, 0.0, 0.0, 0.0};
+  real wander_step_ps = 30.0;
+  int lane_delay[LANES] = '{0, 0, 0, 0};
+  bit lane_running[LANES] = '{1, 1, 1, 1};
+  longint lane_edge[LANES] = '{-1, -1, -1, -1};
+  int edges_since_release[LANES] = '{0, 0, 0, 0};
+
+  // Words sampled by real rising edges are counted per lane, so a stopped clock shifts the
+  // position of every later word, as it does in the lane buffer.
+  longint lane_sample[LANES] = '{0, 0, 0, 0};
+  longint driven_host[LANES] = '{0, 0, 0, 0};
+  longint sample_time[longint];
+  longint sample_host[longint];
+
+  // host words, keyed index << 2 | lane
+  logic [49:0] host_words[longint];
+  logic [47:0] symbol_override[longint];
+  longint host_count = 0;
+  int alphabet[$] = '{0, 1, 2, 3};
+
+  logic [63:0] frame_packets[longint];
+  longint next_packet_frame = 0;
+  longint lane0_host_presented = -1;
+
+  function automatic longint lane_key(longint index, int lane);
+    return (index <<< 2) | longint'(lane);
+  endfunction
+
+  function automatic longint lane_time(int lane, longint edge_index);
+    return LANE_ORIGIN_PS + longint'(real'(edge_index) * 4.0 * period_ps + lane_phase[lane]
+                                     + lane_wander[lane]);
+  endfunction
+
+  function automatic void generate_host(longint index);
+    logic [49:0] word;
+    for (int n = 0; n < LANES; n++) begin
+      word = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        word[2*k+:2] = 2'(alphabet[random_next() % alphabet.size()]);
+      end
+      if (symbol_override.exists(lane_key(index, n))) word[47:0] = symbol_override[lane_key(index, n)];
+      word[48] = (index % FRAME_WORDS) == 0;
+      if (n == 0) begin
+        if (frame_packets.exists(index / FRAME_WORDS)) begin
+          word[49] = frame_packets[index/FRAME_WORDS][63-(index%FRAME_WORDS)];
+        end
+      end else begin
+        word[49] = random_next() % 2;
+      end
+      host_words[lane_key(index, n)] = word;
+    end
+  endfunction
+
+  function automatic logic [49:0] host_word(int lane, longint index);
+    if (index < 0) return '0;
+    while (host_count <= index) begin
+      generate_host(host_count);
+      host_count++;
+    end
+    return host_words[lane_key(index, lane)];
+  endfunction
+
+  task automatic lane_process(int lane);
+    longint edge_index;
+    longint edge_time;
+    longint sample;
+    bit written;
+    edge_index = 0;
+    driven_host[lane] = -lane_delay[lane];
+    lane_data[lane] = host_word(lane, driven_host[lane]);
+    forever begin
+      edge_time = lane_time(lane, edge_index);
+      if (edge_time > $time) begin
+        wait_until(edge_time);
+        if (lane_running[lane]) begin
+          lane_clk[lane] = 1;
+          if (!lane_rst_n[lane]) edges_since_release[lane] = 0;
+          else if (edges_since_release[lane] < 3) edges_since_release[lane]++;
+          written = lane_rst_n[lane] && edges_since_release[lane] >= 3;
+          sample = lane_sample[lane];
+          sample_time[lane_key(sample, lane)] = edge_time;
+          sample_host[lane_key(sample, lane)] = driven_host[lane];
+          if (model != null) model.present(lane, sample, lane_data[lane], written);
+          lane_sample[lane] = sample + 1;
+          if (lane == 0 && written) lane0_sample(sample);
+        end
+        lane_edge[lane] = edge_index;
+
+        // next word, then the falling edge
+        wait_until(edge_time + DRIVE_DELAY_PS);
+        driven_host[lane] = edge_index + 1 - lane_delay[lane];
+        lane_data[lane] = host_word(lane, driven_host[lane]);
+        wait_until(edge_time + longint'(2.0 * period_ps));
+        lane_clk[lane] = 0;
+      end
+      if (lane_wander[lane] < wander_target[lane]) begin
+        lane_wander[lane] = lane_wander[lane] + wander_step_ps;
+        if (lane_wander[lane] > wander_target[lane]) lane_wander[lane] = wander_target[lane];
+      end else if (lane_wander[lane] > wander_target[lane]) begin
+        lane_wander[lane] = lane_wander[lane] - wander_step_ps;
+        if (lane_wander[lane] < wander_target[lane]) lane_wander[lane] = wander_target[lane];
+      end
+      edge_index++;
+    end
+  endtask
+
+  for (genvar n = 0; n < LANES; n++) begin : lane_source
+    initial begin
+      #0;
+      lane_process(n);
+    end
+  end
+
+  function automatic void set_alphabet(int symbols[$]);
+    alphabet = symbols;
+  endfunction
+
+  // configuration packets
+
+  function automatic longint reserve_frame(logic [63:0] packet);
+    longint frame;
+    frame = (host_count + FRAME_WORDS - 1) / FRAME_WORDS;
+    if (frame < next_packet_frame) frame = next_packet_frame;
+    frame_packets[frame] = packet;
+    next_packet_frame = frame + 1;
+    return frame;
+  endfunction
+
+  task automatic wait_frame_sent(longint frame);
+    longint timeout;
+    timeout = cycle + 4 * FRAME_WORDS * (frame + 2) - 4 * host_count + 2000;
+    while (lane0_host_presented < FRAME_WORDS * frame + FRAME_WORDS - 1 && cycle < timeout) begin
+      @(posedge core_clk);
+    end
+    if (cycle >= timeout) fail($sformatf("frame %0d never reached lane 0", frame));
+  endtask
+
+  task automatic send_raw(logic [63:0] packet);
+    wait_frame_sent(reserve_frame(packet));
+  endtask
+
+  task automatic send(logic [7:0] command, logic [15:0] address, logic [31:0] data);
+    send_raw(make_packet(command, address, data));
+  endtask
+
+  // scoreboard state
+
+  bit checking = 0;
+  bit core_held = 1;
+  bit locked_seen = 0;
+  bit episode_live = 0;
+  bit config_live = 0;
+  bit loss_expected = 0;
+  int episodes = 0;
+  int overrun_lane = -1;
+  int fault_episode = 0;
+  longint episode_lock_cycle = 0;
+  longint episode_frame = 0;
+  longint episode_samples[LANES];
+  longint episode_latency_ps = 0;
+  longint reference_latency_ps = -1;
+  bit aligned = 0;
+  longint align_word = 0;
+  longint align_cycle = 0;
+  longint lenient_cycle = NEVER;
+  longint lenient_word = NEVER;
+  longint last_locked_word = NEVER;
+  longint mute_deadline = NEVER;
+  longint lock_drop_deadline = NEVER;
+  longint lock_hold_until = -1;
+  bit lock_forbidden = 0;
+  longint last_packet_cycle = -1000;
+  longint first_word_after_lock = -1;
+
+  // throughput window of the workload
+  bit window_open = 0;
+  longint window_matches = 0;
+
+  function automatic longint stream_at(longint port_edge);
+    return align_word + (port_edge - align_cycle);
+  endfunction
+
+  function automatic longint g_of(longint s);
+    return model.g_origin + s;
+  endfunction
+
+  // sticky flags: 0..3 lane faults, 4 CRC, 5 parity
+  localparam int FLAG_CRC = 4;
+  localparam int FLAG_PARITY = 5;
+  localparam int FLAGS = 6;
+
+  typedef struct {
+    int flag;
+    longint may_from;
+    longint must_from;
+    longint allowed_until;
+    longint required_until;
+  } flag_window_t;
+
+  flag_window_t flag_windows[$];
+  logic [FLAGS-1:0] flag_samples[longint];
+  logic muted_samples[longint];
+  bit live_samples[longint];
+  bit shown_samples[longint];
+
+  function automatic void flag_cause(int flag, longint may_from, longint must_from);
+    flag_window_t window;
+    window.flag = flag;
+    window.may_from = may_from;
+    window.must_from = must_from;
+    window.allowed_until = NEVER;
+    window.required_until = NEVER;
+    flag_windows.push_back(window);
+  endfunction
+
+  // windows opened before the clear end with it
+  function automatic void flag_clear(int flag, longint first_clear, longint last_clear);
+    foreach (flag_windows[i]) begin
+      if (flag_windows[i].flag == flag && flag_windows[i].may_from < last_clear) begin
+        if (flag_windows[i].allowed_until > last_clear - 1) flag_windows[i].allowed_until = last_clear - 1;
+        if (flag_windows[i].required_until > first_clear - 1) flag_windows[i].required_until = first_clear - 1;
+      end
+    end
+  endfunction
+
+  function automatic void flag_judge(int flag, longint sample_cycle, logic value);
+    bit allowed;
+    bit required;
+    allowed = 0;
+    required = 0;
+    foreach (flag_windows[i]) begin
+      if (flag_windows[i].flag == flag) begin
+        if (sample_cycle >= flag_windows[i].may_from && sample_cycle <= flag_windows[i].allowed_until) allowed = 1;
+        if (sample_cycle >= flag_windows[i].must_from && sample_cycle <= flag_windows[i].required_until) required = 1;
+      end
+    end
+    if (value === 1'b1 && !allowed) begin
+      fail($sformatf("%s set at edge %0d with no cause", flag_name(flag), sample_cycle));
+    end
+    if (value !== 1'b1 && required) fail($sformatf("%s not set at edge %0d", flag_name(flag), sample_cycle));
+  endfunction
+
+  function automatic string flag_name(int flag);
+    if (flag < 4) return $sformatf("stat_lane_fault[%0d]", flag);
+    if (flag == FLAG_CRC) return "stat_crc_err";
+    return "stat_parity_err";
+  endfunction
+
+  // A failed lock attempt may set the bit of any lane while the block searches.
+  function automatic void search_starts(longint from_cycle);
+    for (int n = 0; n < LANES; n++) flag_cause(n, from_cycle, NEVER);
+  endfunction
+
+  function automatic void search_ends(longint at_cycle);
+    foreach (flag_windows[i]) begin
+      if (flag_windows[i].flag < LANES && flag_windows[i].must_from == NEVER &&
+          flag_windows[i].allowed_until == NEVER && stat_lane_fault[flag_windows[i].flag] !== 1'b1) begin
+        flag_windows[i].allowed_until = at_cycle + FLAG_LAG;
+      end
+    end
+  endfunction
+
+  // episodes
+
+  function automatic longint latest_sample_of_host(int lane, longint host_index, longint before_ps);
+    for (longint q = lane_sample[lane] - 1; q >= 0 && q > lane_sample[lane] - 400; q--) begin
+      if (sample_time[lane_key(q, lane)] < before_ps && sample_host[lane_key(q, lane)] == host_index) return q;
+    end
+    return -1;
+  endfunction
+
+  function automatic void start_episode(longint port_edge);
+    longint lock_ps;
+    longint marker_edge;
+    logic [49:0] word;
+    lock_ps = core_time(port_edge);
+    if (port_edge < lock_hold_until) fail($sformatf("stat_locked rose while a lane reset was held (until edge %0d)", lock_hold_until));
+    if (lock_forbidden) fail("stat_locked rose while a lane clock was stopped");
+    marker_edge = -1;
+    for (longint q = lane_sample[0] - 1; q >= 0 && q > lane_sample[0] - 400; q--) begin
+      if (sample_time[lane_key(q, 0)] < lock_ps && model.lane_word(0, q, word) && word[48]) begin
+        marker_edge = q;
+        break;
+      end
+    end
+    if (marker_edge < 0) begin
+      fail("stat_locked rose with no lane 0 marker word written before it");
+      return;
+    end
+    episode_frame = sample_host[lane_key(marker_edge, 0)] / FRAME_WORDS;
+    episode_samples[0] = marker_edge;
+    for (int n = 1; n < LANES; n++) begin
+      episode_samples[n] = latest_sample_of_host(n, FRAME_WORDS * episode_frame, lock_ps);
+      if (episode_samples[n] < 0) fail($sformatf("stat_locked rose before lane %0d showed its marker", n));
+    end
+    model.lock(episode_frame, episode_samples);
+    episodes++;
+    episode_live = 1;
+    config_live = 1;
+    loss_expected = 0;
+    aligned = 0;
+    episode_lock_cycle = port_edge;
+    lenient_cycle = NEVER;
+    lenient_word = NEVER;
+    last_locked_word = NEVER;
+    mute_deadline = NEVER;
+    lock_drop_deadline = NEVER;
+    search_ends(port_edge);
+  endfunction
+
+  function automatic void end_episode(longint port_edge);
+    episode_live = 0;
+    config_live = 0;
+    model.unlock(port_edge);
+    if (!core_held) search_starts(port_edge);
+  endfunction
+
+  // fault injection bookkeeping
+
+  function automatic void guard_packets();
+    if (cycle - last_packet_cycle < 64) fail("bench: fault injected while a packet could still be in flight");
+  endfunction
+
+  function automatic void time_fault(longint at_cycle);
+    fault_episode = episodes;
+    lenient_cycle = at_cycle;
+    if (mute_deadline > at_cycle + MUTE_BOUND) mute_deadline = at_cycle + MUTE_BOUND;
+    if (episode_live) begin
+      loss_expected = 1;
+      lock_drop_deadline = at_cycle + FLAG_BOUND;
+    end
+    config_live = 0;
+  endfunction
+
+  // Fault found when stream word s is read. The faulty word does not count as read while
+  // locked, so neither it nor word s - 1 reaches the port.
+  function automatic void word_fault(longint s, longint injected_cycle);
+    longint detect;
+    detect = aligned ? g_of(s) : injected_cycle + 300;
+    fault_episode = episodes;
+    lenient_word = s - PORT_DELAY;
+    last_locked_word = s - 1;
+    if (aligned && mute_deadline > g_of(s - 1) + PORT_DELAY) mute_deadline = g_of(s - 1) + PORT_DELAY;
+    loss_expected = 1;
+    lock_drop_deadline = detect + FLAG_BOUND;
+    config_live = 0;
+  endfunction
+
+  function automatic longint stream_of_sample(int lane, longint sample);
+    return 4 * (FRAME_WORDS * episode_frame + (sample - episode_samples[lane])) + lane;
+  endfunction
+
+  // lane 0 frames
+
+  function automatic void lane0_sample(longint sample);
+    longint position;
+    frame_result_t result;
+    longint read_edge;
+    lane0_host_presented = sample_host[lane_key(sample, 0)];
+    if (!config_live) return;
+    position = sample - episode_samples[0];
+    if (position < 0 || position % FRAME_WORDS != FRAME_WORDS - 1) return;
+    result = model.frame_end(episode_frame + position / FRAME_WORDS);
+    if (result.kind == FRAME_IDLE) return;
+    last_packet_cycle = cycle;
+    read_edge = g_of(result.last_word);
+    if (result.kind == FRAME_CRC_ERROR) begin
+      if (aligned) flag_cause(FLAG_CRC, read_edge, read_edge + FLAG_BOUND);
+      else flag_cause(FLAG_CRC, cycle, cycle + 60);
+    end else if (result.packet[63:56] == COMMAND_CLEAR) begin
+      for (int flag = 0; flag < FLAGS; flag++) begin
+        if (aligned) flag_clear(flag, read_edge + CLEAR_EDGE_DELAY, read_edge + CLEAR_EDGE_DELAY);
+        else flag_clear(flag, cycle, cycle + 60);
+      end
+    end
+  endfunction
+
+  // port checks
+
+  function automatic void expectation(longint port_edge, longint s, bit known, output bit allowed,
+                                      output bit required);
+    int shown;
+    longint relative;
+    relative = s - 4 * FRAME_WORDS * episode_frame;
+    shown = model.word_shown(s, 4 * FRAME_WORDS * episode_frame, last_locked_word);
+    allowed = shown != 0 && port_edge < mute_deadline;
+    required = shown == 1 && episode_live && known && port_edge < lenient_cycle && s < lenient_word &&
+               relative >= FIRST_WORD_REQUIRED;
+  endfunction
+
+  function automatic bit find_alignment(longint port_edge);
+    logic [191:0] expected;
+    bit known;
+    bit parity_fail;
+    longint first;
+    longint last;
+    longint guess;
+    longint best;
+    int match_count;
+    bit allowed;
+    bit required;
+    first = 4 * FRAME_WORDS * episode_frame + 1;
+    last = first + (port_edge - episode_lock_cycle) + 40;
+    guess = 4 * FRAME_WORDS * episode_frame + (port_edge - PORT_DELAY - episode_lock_cycle);
+    best = -1;
+    match_count = 0;
+    for (longint s = first; s <= last; s++) begin
+      model.word_codes(s, expected, known, parity_fail);
+      if (known && expected == dac_code) begin
+        match_count++;
+        if (best < 0 || (s > guess ? s - guess : guess - s) < (best > guess ? best - guess : guess - best)) begin
+          best = s;
+        end
+      end
+    end
+    if (match_count == 0) begin
+      fail($sformatf("first codes after lock (edge %0d) match no stream word: %h", port_edge, dac_code));
+      return 0;
+    end
+    aligned = 1;
+    align_word = best;
+    align_cycle = port_edge;
+    model.align(port_edge - PORT_DELAY - best);
+
+    // first word after a lock that nothing else muted
+    if (model.mute_clear(port_edge - (best - 4 * FRAME_WORDS * episode_frame) + 1) == 1) begin
+      if (first_word_after_lock < 0) begin
+        first_word_after_lock = best - 4 * FRAME_WORDS * episode_frame;
+      end else if (first_word_after_lock != best - 4 * FRAME_WORDS * episode_frame) begin
+        fail($sformatf("first word shown after this lock is %0d, after an earlier lock it was %0d",
+                       best - 4 * FRAME_WORDS * episode_frame, first_word_after_lock));
+      end
+    end
+    episode_latency_ps = core_time(g_of(4 * FRAME_WORDS * episode_frame) + PORT_DELAY)
+                         - sample_time[lane_key(episode_samples[0], 0)];
+
+    // earlier port edges of this episode showed the mute code
+    for (longint t = episode_lock_cycle + 1; t < port_edge; t++) begin
+      model.word_codes(stream_at(t), expected, known, parity_fail);
+      expectation(t, stream_at(t), known, allowed, required);
+      if (required && expected != MUTE_WORD) begin
+        fail($sformatf("no codes at edge %0d for word %0d, first codes came at edge %0d (word %0d)",
+                       t, stream_at(t) - 4 * FRAME_WORDS * episode_frame, port_edge,
+                       best - 4 * FRAME_WORDS * episode_frame));
+        break;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void check_port(longint port_edge);
+    logic [191:0] expected;
+    bit known;
+    bit parity_fail;
+    bit all_mute;
+    bit allowed;
+    bit required;
+    longint s;
+    all_mute = dac_code == MUTE_WORD;
+    shown_samples[port_edge] = !all_mute;
+    if (!aligned) begin
+      if (!all_mute) begin
+        if (!episode_live) begin
+          fail($sformatf("codes at the port without lock: %h", dac_code));
+          return;
+        end
+        if (!find_alignment(port_edge)) return;
+      end else begin
+        if (dac_frame !== 1'b0) fail("dac_frame high while the port is muted");
+        return;
+      end
+    end
+    s = stream_at(port_edge);
+    model.word_codes(s, expected, known, parity_fail);
+    expectation(port_edge, s, known, allowed, required);
+    if (!all_mute) begin
+      if (!allowed) begin
+        fail($sformatf("port shows %h for word %0d where it must be muted", dac_code,
+                       s - 4 * FRAME_WORDS * episode_frame));
+      end else if (!known) begin
+        fail($sformatf("port shows %h for word %0d whose lane data was never written", dac_code,
+                       s - 4 * FRAME_WORDS * episode_frame));
+      end else if (dac_code !== expected) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          if (dac_code[8*k+:8] !== expected[8*k+:8]) begin
+            fail($sformatf("word %0d slot %0d: expected %h, got %h", s - 4 * FRAME_WORDS * episode_frame,
+                           k, expected[8*k+:8], dac_code[8*k+:8]));
+            break;
+          end
+        end
+      end else begin
+        if (window_open) window_matches++;
+        if (parity_fail) flag_cause(FLAG_PARITY, port_edge - FLAG_LAG + 1, port_edge + FLAG_BOUND);
+      end
+      if (dac_frame !== ((s % (4 * FRAME_WORDS)) == 0)) begin
+        fail($sformatf("dac_frame is %b for word %0d", dac_frame, s - 4 * FRAME_WORDS * episode_frame));
+      end
+    end else begin
+      if (known && expected == MUTE_WORD) begin
+        if (window_open) window_matches++;
+      end else if (required) begin
+        fail($sformatf("port muted for word %0d at edge %0d with no cause", s - 4 * FRAME_WORDS * episode_frame,
+                       port_edge));
+      end
+      if (dac_frame !== 1'b0 && !(known && expected == MUTE_WORD)) fail("dac_frame high while the port is muted");
+    end
+  endfunction
+
+  function automatic void check_status(longint port_edge);
+    longint judged;
+    bit long_muted;
+    flag_samples[port_edge] = {stat_parity_err, stat_crc_err, stat_lane_fault};
+    muted_samples[port_edge] = stat_muted;
+    live_samples[port_edge] = episode_live;
+    if (stat_locked !== 1'b0 && stat_locked !== 1'b1) fail("stat_locked is unknown");
+
+    // stat_muted is low while codes pass
+    if (shown_samples.exists(port_edge) && shown_samples[port_edge] && muted_samples.exists(port_edge - 1) &&
+        muted_samples[port_edge-1] !== 1'b0) begin
+      fail("stat_muted high while the port shows codes");
+    end
+
+    judged = port_edge - FLAG_LAG;
+    if (!flag_samples.exists(judged)) return;
+    for (int flag = 0; flag < FLAGS; flag++) flag_judge(flag, judged, flag_samples[judged][flag]);
+
+    // stat_muted is high once a cause of muting has held for three edges
+    long_muted = 1;
+    for (longint t = judged - 3; t <= judged; t++) begin
+      if (!model.mute_cause(t) && t < mute_deadline && live_samples.exists(t) && live_samples[t]) begin
+        long_muted = 0;
+      end
+    end
+    if (long_muted && muted_samples[judged] !== 1'b1) fail($sformatf("stat_muted low at edge %0d while muted", judged));
+    flag_samples.delete(judged - 64);
+    muted_samples.delete(judged - 64);
+    shown_samples.delete(judged - 64);
+    live_samples.delete(judged - 64);
+  endfunction
+
+  // +trace_from=N +trace_to=M print the ports edge by edge, for debugging
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  always @(negedge core_clk) begin
+    if (cycle >= trace_from && cycle <= trace_to) begin
+      $display("TRACE %0d rst=%b mute=%b locked=%b muted=%b faults=%b crc=%b parity=%b frame=%b word=%0d code=%h",
+               cycle, rst_core_n, mute, stat_locked, stat_muted, stat_lane_fault, stat_crc_err,
+               stat_parity_err, dac_frame, aligned ? stream_at(cycle) - 4 * FRAME_WORDS * episode_frame : -1,
+               dac_code);
+    end
+    if (checking && !finished) begin
+      if (stat_locked === 1'b1 && !locked_seen) begin
+        start_episode(cycle);
+      end else if (stat_locked !== 1'b1 && locked_seen) begin
+        if (!loss_expected) fail("stat_locked fell with no cause");
+        if (overrun_lane >= 0) flag_cause(overrun_lane, cycle - FLAG_BOUND, cycle + FLAG_BOUND);
+        end_episode(cycle);
+      end
+      locked_seen = stat_locked === 1'b1;
+      if (locked_seen && cycle >= lock_drop_deadline) begin
+        fail("stat_locked still high after a lane fault");
+        lock_drop_deadline = NEVER;
+      end
+      check_port(cycle);
+      check_status(cycle);
+      if (cycle % 1024 == 0) model.cache.delete();
+    end
+    if (cycle >= watchdog_cycles && !finished) begin
+      fail($sformatf("watchdog: run still going at edge %0d", cycle));
+      finish_run();
+    end
+  end
+
+  // waits
+
+  task automatic wait_lock(int timeout);
+    longint limit;
+    limit = cycle + timeout;
+    while (!(episode_live && episodes > fault_episode) && cycle < limit) @(posedge core_clk);
+    if (!(episode_live && episodes > fault_episode)) fail($sformatf("no lock within %0d core cycles", timeout));
+  endtask
+
+  task automatic wait_codes(int timeout);
+    longint limit;
+    limit = cycle + timeout;
+    while (!aligned && cycle < limit) @(posedge core_clk);
+    if (!aligned) fail($sformatf("no codes at the port within %0d core cycles", timeout));
+  endtask
+
+  // asynchronous inputs never change on a core edge, to avoid races in a zero-delay netlist
+  task automatic clear_of_core_edge();
+    #(PIN_DELAY_PS);
+    if ($time - core_time(cycle) < PIN_DELAY_PS / 2 || core_time(cycle + 1) - $time < PIN_DELAY_PS / 2) begin
+      #(2 * PIN_DELAY_PS);
+    end
+  endtask
+
+  task automatic wait_lane_edge(int lane);
+    longint start;
+    start = lane_edge[lane];
+    wait (lane_edge[lane] > start);
+  endtask
+
+  // stimulus
+
+  task automatic set_pin(bit value);
+    after_edge();
+    mute = value;
+  endtask
+
+  // resets and lanes come up first, then the core
+  task automatic power_up();
+    rst_core_n = 0;
+    lane_rst_n = 4'h0;
+    cycles(6);
+    checking = 1;
+    cycles(13);
+    after_edge();
+    lane_rst_n = 4'hF;
+    cycles(40);
+    after_edge();
+    rst_core_n = 1;
+    core_held = 0;
+    search_starts(cycle + 1);
+  endtask
+
+  task automatic core_reset(int hold);
+    bit pin_level;
+    guard_packets();
+    pin_level = mute;
+    after_edge();
+    rst_core_n = 0;
+    core_held = 1;
+    time_fault(cycle + 1);
+    lock_drop_deadline = cycle + 1 + FLAG_BOUND;
+    model.core_reset(cycle + 1 + MUTE_BOUND);
+    for (int flag = 0; flag < FLAGS; flag++) flag_clear(flag, cycle + 1, cycle + 1 + MUTE_BOUND);
+    cycles(hold);
+    after_edge();
+    rst_core_n = 1;
+    core_held = 0;
+    search_starts(cycle + 1);
+    lock_hold_until = cycle + 2;
+
+    // mute pin toggled at the first edge it is sampled, the third after release
+    cycles(2);
+    #(PIN_DELAY_PS);
+    mute = !pin_level;
+    after_edge();
+    mute = pin_level;
+  endtask
+
+  // Asserts lane N's reset for a number of its clock periods. With marker_first, the release
+  // is placed so that the first word written is a marker word.
+  task automatic lane_reset(int lane, int hold, bit marker_first);
+    longint edge_index;
+    guard_packets();
+    after_edge();
+    lane_rst_n[lane] = 0;
+    if (episode_live) flag_cause(lane, cycle + 1, cycle + 1 + FLAG_BOUND);
+    time_fault(cycle + 1);
+    lock_hold_until = NEVER;
+    repeat (hold) wait_lane_edge(lane);
+    if (marker_first) begin
+      forever begin
+        wait_lane_edge(lane);
+        edge_index = lane_edge[lane];
+        if ((edge_index + 3 - lane_delay[lane]) % FRAME_WORDS == 0) break;
+      end
+    end
+    clear_of_core_edge();
+    lane_rst_n[lane] = 1;
+    lock_hold_until = cycle + 2 + LANE_HOLD;
+  endtask
+
+  // The first missing word is found by the underflow check once the clock has stayed
+  // stopped long enough. A single missing word may instead show as a dropped word.
+  task automatic stop_lane(int lane, bit single_word);
+    longint missing;
+    guard_packets();
+    wait_lane_edge(lane);
+    #(PIN_DELAY_PS);
+    lane_running[lane] = 0;
+    lock_forbidden = 1;
+    if (episode_live) begin
+      missing = lane_sample[lane] - episode_samples[lane];
+      if (single_word) missing = first_wrong_marker(missing, -1);
+      flag_cause(lane, cycle, aligned ? g_of(stream_of_sample(lane, episode_samples[lane] + missing)) + FLAG_BOUND
+                                      : cycle + 300);
+      word_fault(stream_of_sample(lane, episode_samples[lane] + missing), cycle);
+    end
+  endtask
+
+  // first position at or after a shift of the lane data whose marker bit is wrong
+  function automatic longint first_wrong_marker(longint position, int delta);
+    longint wrong;
+    wrong = position;
+    while (((wrong % FRAME_WORDS) == 0) == ((((wrong - delta) % FRAME_WORDS) + FRAME_WORDS) % FRAME_WORDS == 0)) begin
+      wrong++;
+    end
+    return wrong;
+  endfunction
+
+  task automatic start_lane(int lane);
+    wait_lane_edge(lane);
+    #(PIN_DELAY_PS);
+    lane_running[lane] = 1;
+    lock_forbidden = 0;
+  endtask
+
+  // Moves lane data by one word (delta +1 repeats a word, -1 drops one). With at_marker the first
+  // moved word is the one whose marker bit is wrong, otherwise the move lands mid-frame.
+  task automatic slip_lane(int lane, int delta, bit at_marker);
+    longint position;
+    longint first_wrong;
+    guard_packets();
+    forever begin
+      wait_lane_edge(lane);
+      position = lane_sample[lane] - episode_samples[lane];
+      if (!at_marker && position % FRAME_WORDS == 20) break;
+      if (at_marker && delta > 0 && position % FRAME_WORDS == 0) break;
+      if (at_marker && delta < 0 && position % FRAME_WORDS == FRAME_WORDS - 1) break;
+    end
+    lane_delay[lane] = lane_delay[lane] + delta;
+    first_wrong = first_wrong_marker(position, delta);
+    flag_cause(lane, cycle, aligned ? g_of(stream_of_sample(lane, episode_samples[lane] + first_wrong)) + FLAG_BOUND
+                                    : cycle + 400);
+    word_fault(stream_of_sample(lane, episode_samples[lane] + first_wrong), cycle);
+  endtask
+
+  task automatic wander_to(int lane, real words);
+    wander_target[lane] = words * 4.0 * period_ps;
+  endtask
+
+  function automatic bit wander_settled();
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_wander[n] != wander_target[n]) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_wander();
+    while (!wander_settled()) @(posedge core_clk);
+  endtask
+
+  function automatic void expect_same_latency(string name);
+    if (reference_latency_ps < 0) begin
+      reference_latency_ps = episode_latency_ps;
+    end else if ((episode_latency_ps - reference_latency_ps) > 2 || (reference_latency_ps - episode_latency_ps) > 2) begin
+      fail($sformatf("%s: latency from the lane 0 marker to dac_frame is %0d ps, first lock gave %0d ps", name,
+                     episode_latency_ps, reference_latency_ps));
+    end
+  endfunction
+
+  function automatic void expect_faults(logic [3:0] expected, string name);
+    if (stat_lane_fault !== expected) begin
+      fail($sformatf("%s: stat_lane_fault is %b, expected %b", name, stat_lane_fault, expected));
+    end
+  endfunction
+
+  // table loads
+
+  function automatic logic [31:0] random_entry(int level_span, int glitch_span);
+    logic [11:0] level;
+    logic [11:0] glitch;
+    level = 12'(random_range(-level_span, level_span));
+    glitch = 12'(random_range(-glitch_span, glitch_span));
+    return {8'h00, glitch, level};
+  endfunction
+
+  // every index whose four symbols come from the alphabet, in all four phases
+  task automatic load_alphabet_entries(bit bad_parity);
+    logic [7:0] index;
+    foreach (alphabet[a]) begin
+      foreach (alphabet[b]) begin
+        foreach (alphabet[c]) begin
+          foreach (alphabet[d]) begin
+            index = {2'(alphabet[a]), 2'(alphabet[b]), 2'(alphabet[c]), 2'(alphabet[d])};
+            send(COMMAND_TABLE, {bad_parity, 15'h0400} | 16'(index), random_entry(400, 200));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic load_fir();
+    send(COMMAND_COEF, 16'h0010, 32'(-40) & 32'h3FF);
+    send(COMMAND_COEF, 16'h0012, 28);
+    send(COMMAND_COEF, 16'h0000, 32'(-72) & 32'h3FF);
+  endtask
+
+  task automatic unmute_by_command();
+    send(COMMAND_MUTE, 16'h0000, 0);
+    wait_codes(200);
+  endtask
+
+  // random lane phases within a word, and data delays of up to 3 words
+  task automatic random_lanes();
+    for (int n = 0; n < LANES; n++) begin
+      lane_phase[n] = real'(random_range(0, int'(4.0 * period_ps) - 1));
+      lane_delay[n] = random_range(0, 3);
+    end
+  endtask
+
+  // the usual start: lock, tables for a two-symbol alphabet, left and right taps, unmuted
+  task automatic bring_up(int symbols[$]);
+    set_alphabet(symbols);
+    power_up();
+    wait_lock(1200);
+    load_alphabet_entries(0);
+    load_fir();
+    unmute_by_command();
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    longint window_start;
+    longint window_end;
+    longint first_impulse;
+    logic [47:0] impulse;
+    watchdog_cycles = 85000;
+    random_lanes();
+    set_alphabet('{0, 1, 2, 3});
+    power_up();
+    wait_lock(1200);
+    for (int index = 0; index < 256; index++) send(COMMAND_TABLE, 16'h0400 | 16'(index), random_entry(600, 300));
+    note("tables loaded");
+    for (int v = 0; v < 4; v++) send(COMMAND_LEVEL, 16'h0010 | 16'(v), 32'(default_level(v) + random_range(-80, 80)) & 32'hFFF);
+    for (int p = 0; p < 4; p++) send(COMMAND_LEVEL, 16'(4 * p + random_range(0, 3)), 32'(random_range(-1800, 1800)) & 32'hFFF);
+    for (int p = 0; p < 4; p++) begin
+      send(COMMAND_COEF, 16'(4 * p + 0), 32'(random_range(-90, -10)) & 32'h3FF);
+      send(COMMAND_COEF, 16'(4 * p + 1), 32'(random_range(200, 300)) & 32'h3FF);
+      send(COMMAND_COEF, 16'(4 * p + 2), 32'(random_range(10, 90)) & 32'h3FF);
+    end
+    unmute_by_command();
+    cycles(40);
+
+    window_start = cycle;
+    window_open = 1;
+    cycles(2600);
+    window_open = 0;
+    window_end = cycle;
+    $display("FIGURE symbols_per_cycle %0.3f", 24.0 * real'(window_matches) / real'(window_end - window_start));
+    $display("FIGURE workload_start_ns %0d", core_time(window_start) / 1000);
+    $display("FIGURE workload_end_ns %0d", core_time(window_end) / 1000);
+
+    // isolated symbol 3 at slot 23 on a background of symbol 1, once on every lane
+    set_alphabet('{1});
+    first_impulse = host_count + 8;
+    impulse = {24{2'b01}};
+    impulse[47:46] = 2'b11;
+    for (int n = 0; n < LANES; n++) symbol_override[lane_key(first_impulse + 3 * n, n)] = impulse;
+    while (lane0_host_presented < first_impulse + 16) @(posedge core_clk);
+    cycles(80);
+    note("slot 23 impulses checked");
+    set_alphabet('{0, 1, 2, 3});
+    cycles(200);
+  endtask
+
+  // skew 0 and skew of exactly 4 words, each with a word of wander both ways on the
+  // earliest and the latest lane
+  task automatic wander_both_ways(int earliest, int latest);
+    wander_to(earliest, -1.0);
+    wander_to(latest, 1.0);
+    wait_wander();
+    cycles(256);
+    wander_to(earliest, 1.0);
+    wander_to(latest, -1.0);
+    wait_wander();
+    cycles(256);
+    wander_to(earliest, 0.0);
+    wander_to(latest, 0.0);
+    wait_wander();
+    cycles(128);
+  endtask
+
+  task automatic relane(real phase[LANES], int delay[LANES]);
+    guard_packets();
+    after_edge();
+    for (int n = 0; n < LANES; n++) begin
+      lane_running[n] = 0;
+      lane_rst_n[n] = 0;
+    end
+    for (int n = 0; n < LANES; n++) flag_cause(n, cycle, episode_live ? cycle + FLAG_BOUND : NEVER);
+    time_fault(cycle);
+    lock_hold_until = NEVER;
+    lock_forbidden = 1;
+    cycles(40);
+    for (int n = 0; n < LANES; n++) begin
+      lane_phase[n] = phase[n];
+      lane_delay[n] = delay[n];
+      lane_wander[n] = 0.0;
+      wander_target[n] = 0.0;
+    end
+    cycles(8);
+    for (int n = 0; n < LANES; n++) lane_running[n] = 1;
+    lock_forbidden = 0;
+    cycles(20);
+    after_edge();
+    lane_rst_n = 4'hF;
+    lock_hold_until = cycle + 2 + LANE_HOLD;
+    wait_lock(1200);
+    wait_codes(200);
+  endtask
+
+  // A lane that wanders past the budget must drop lock before a wrong word reaches the port.
+  task automatic wander_past_budget(int lane, real words, real phase[LANES], int delay[LANES]);
+    send(COMMAND_CLEAR, 0, 0);
+    cycles(80);
+    guard_packets();
+    wander_step_ps = 100.0;
+    wander_to(lane, words);
+    overrun_lane = lane;
+    lenient_cycle = cycle;
+    fault_episode = episodes;
+    loss_expected = 1;
+    config_live = 0;
+    repeat (4000) begin
+      if (!episode_live) break;
+      @(posedge core_clk);
+    end
+    if (episode_live) fail($sformatf("lock held with lane %0d moved %0.1f words", lane, words));
+    overrun_lane = -1;
+    wander_step_ps = 30.0;
+    relane(phase, delay);
+  endtask
+
+  task automatic test_skew();
+    real same[LANES];
+    real spread[LANES];
+    int four[LANES];
+    watchdog_cycles = 32000;
+    same = '{1234.0, 1234.0, 1234.0, 1234.0};
+    for (int n = 0; n < LANES; n++) lane_phase[n] = same[n];
+    bring_up('{0, 3});
+    note("skew 0");
+    wander_both_ways(0, 3);
+
+    note("skew 4, lane 0 earliest, lane 3 latest");
+    spread = '{150.0, 2100.0, 900.0, 150.0};
+    four = '{0, 1, 3, 4};
+    relane(spread, four);
+    wander_both_ways(0, 3);
+    note("lane 0 wanders early past the budget");
+    wander_past_budget(0, -4.0, spread, four);
+
+    note("skew 4, lane 2 earliest, lane 1 latest");
+    spread = '{3000.0, 1500.0, 1500.0, 400.0};
+    four = '{2, 4, 0, 1};
+    relane(spread, four);
+    wander_both_ways(2, 1);
+    note("lane 1 wanders late past the budget");
+    wander_past_budget(1, 4.0, spread, four);
+    cycles(100);
+  endtask
+
+  task automatic test_resets();
+    int order[5];
+    logic [3:0] faults;
+    watchdog_cycles = 20000;
+    random_lanes();
+    bring_up('{0, 3});
+    expect_same_latency("first lock");
+    faults = 4'h0;
+    order = '{2, 0, 3, 1, 2};
+    foreach (order[i]) begin
+      cycles(random_range(80, 250));
+      lane_reset(order[i], random_range(2, 10), 1);
+      faults[order[i]] = 1;
+      wait_lock(1200);
+      wait_codes(200);
+      expect_same_latency($sformatf("relock after lane %0d reset", order[i]));
+      cycles(200);
+    end
+    note("lane resets done");
+    expect_faults(faults, "after lane resets");
+    send(COMMAND_CLEAR, 0, 0);
+    cycles(40);
+    expect_faults(4'h0, "after CLEAR");
+
+    cycles(77);
+    core_reset(5);
+    wait_lock(1200);
+    load_fir();
+    unmute_by_command();
+    expect_same_latency("relock after core reset");
+    cycles(200);
+
+    set_pin(1);
+    cycles(30);
+    core_reset(9);
+    wait_lock(1200);
+    load_fir();
+    send(COMMAND_MUTE, 16'h0000, 0);
+    cycles(100);
+    set_pin(0);
+    wait_codes(200);
+    expect_same_latency("relock after core reset while muted");
+    cycles(200);
+  endtask
+
+  task automatic test_lane_stop();
+    watchdog_cycles = 16000;
+    random_lanes();
+    bring_up('{0, 3});
+    expect_same_latency("first lock");
+
+    note("lane 2 clock stops");
+    cycles(100);
+    stop_lane(2, 0);
+    cycles(300);
+    start_lane(2);
+    wait_lock(1200);
+    wait_codes(200);
+    expect_same_latency("relock after lane 2 clock restart");
+    cycles(200);
+
+    note("lane 1 clock stops, then its reset");
+    stop_lane(1, 0);
+    cycles(50);
+    after_edge();
+    lane_rst_n[1] = 0;
+    lock_hold_until = NEVER;
+    cycles(200);
+    start_lane(1);
+    cycles(20);
+    after_edge();
+    lane_rst_n[1] = 1;
+    lock_hold_until = cycle + 2 + LANE_HOLD;
+    wait_lock(1200);
+    wait_codes(200);
+    expect_same_latency("relock after lane 1 clock and reset");
+    cycles(200);
+
+    note("lane 3 reset, clock stops, reset ends, clock restarts");
+    lane_reset_then_stop(3);
+    wait_lock(1200);
+    wait_codes(200);
+    expect_same_latency("relock after lane 3 reset while stopped");
+    cycles(200);
+
+    note("one missing word on lane 0");
+    stop_lane(0, 1);
+    start_lane(0);
+    wait_lock(1200);
+    wait_codes(200);
+    expect_same_latency("relock after one missing word");
+    expect_faults(4'b1111, "after faults on every lane");
+    cycles(100);
+    send(COMMAND_CLEAR, 0, 0);
+    cycles(40);
+    expect_faults(4'h0, "after CLEAR");
+  endtask
+
+  task automatic lane_reset_then_stop(int lane);
+    guard_packets();
+    after_edge();
+    lane_rst_n[lane] = 0;
+    flag_cause(lane, cycle + 1, cycle + 1 + FLAG_BOUND);
+    time_fault(cycle + 1);
+    lock_hold_until = NEVER;
+    repeat (3) wait_lane_edge(lane);
+    #(PIN_DELAY_PS);
+    lane_running[lane] = 0;
+    lock_forbidden = 1;
+    cycles(60);
+    after_edge();
+    lane_rst_n[lane] = 1;
+    lock_hold_until = cycle + 2 + LANE_HOLD;
+    cycles(200);
+    start_lane(lane);
+  endtask
+
+  task automatic test_config();
+    logic [63:0] packet;
+    longint frame;
+    watchdog_cycles = 24000;
+    random_lanes();
+    bring_up('{0, 3});
+
+    note("NOP, unknown commands, unused tap");
+    send(COMMAND_NOP, 0, 0);
+    send(8'h06, 16'h0400, 32'h0000_7FF7);
+    send(8'h81, 16'h0400, 32'h0000_0123);
+    send(8'hFF, 16'hFFFF, 32'hFFFF_FFFF);
+    send(COMMAND_COEF, 16'h0013, 32'h1FF);
+    cycles(40);
+
+    note("coefficient and level changes while unmuted");
+    send(COMMAND_COEF, 16'h0000, 32'(-120) & 32'h3FF);
+    send(COMMAND_COEF, 16'h000E, 90);
+    send(COMMAND_COEF, 16'h0015, 200);
+    send(COMMAND_LEVEL, 16'h0008, 32'(-1300) & 32'hFFF);
+    cycles(40);
+
+    note("frames with CRC errors");
+    packet = make_packet(COMMAND_TABLE, 16'h0400, 32'h0007_0700);
+    send_raw(packet ^ 64'h1);
+    cycles(40);
+    send(COMMAND_CLEAR, 0, 0);
+    cycles(40);
+    packet = make_packet(COMMAND_MUTE, 16'h0000, 1);
+    send_raw(packet ^ (64'h1 << 60));
+    cycles(40);
+    send(COMMAND_LEVEL, 16'hFFE3, 32'hFFFF_F100);
+    send(COMMAND_TABLE, 16'h7C0F, 32'hFF01_0F20);
+    send(COMMAND_CLEAR, 0, 0);
+
+    note("idle frames");
+    cycles(16 * 4 * FRAME_WORDS);
+
+    note("packet cut by a lane reset");
+    frame = reserve_frame(make_packet(COMMAND_TABLE, 16'h0400, 32'h0003_0300));
+    while (lane0_host_presented < FRAME_WORDS * frame + 30) @(posedge core_clk);
+    lane_reset(2, 4, 0);
+    wait_lock(1200);
+    wait_codes(200);
+    cycles(300);
+
+    note("packet cut by a core reset");
+    frame = reserve_frame(make_packet(COMMAND_TABLE, 16'h04FF, 32'h0005_0500));
+    while (lane0_host_presented < FRAME_WORDS * frame + 40) @(posedge core_clk);
+    core_reset(6);
+    wait_lock(1200);
+    load_fir();
+    unmute_by_command();
+    cycles(300);
+  endtask
+
+  // Words e+2 to e+6 read, in the six slots of one phase, the written entry or the other
+  // half of its row. Level terms alternate in sign and stay beyond the bring-up range, so
+  // old and new entries always give different codes.
+  bit race_sign = 0;
+
+  task automatic table_race(int phase, logic [7:0] written, bit [5:0] same_copy);
+    longint frame;
+    longint last;
+    logic [47:0] pattern;
+    logic [7:0] read_index;
+    logic [11:0] level;
+    race_sign = !race_sign;
+    level = 12'(race_sign ? random_range(500, 700) : -random_range(500, 700));
+    frame = reserve_frame(make_packet(COMMAND_TABLE, {6'h00, 2'(phase), written},
+                                      {8'h00, 12'(random_range(-200, 200)), level}));
+    pattern = '0;
+    for (int copy = 0; copy < 6; copy++) begin
+      read_index = same_copy[copy] ? written : written ^ 8'h01;
+      pattern[2*(phase+4*copy)+:2] = read_index[1:0];
+    end
+    last = FRAME_WORDS * frame + FRAME_WORDS - 1;
+    symbol_override[lane_key(last, 2)] = pattern;
+    symbol_override[lane_key(last, 3)] = pattern;
+    symbol_override[lane_key(last + 1, 0)] = pattern;
+    symbol_override[lane_key(last + 1, 1)] = pattern;
+    symbol_override[lane_key(last + 1, 2)] = pattern;
+    wait_frame_sent(frame);
+    cycles(60);
+  endtask
+
+  task automatic test_table_rw();
+    watchdog_cycles = 16000;
+    random_lanes();
+    bring_up('{0, 1});
+    for (int phase = 0; phase < 4; phase++) begin
+      table_race(phase, 8'h01, 6'b111111);
+      table_race(phase, 8'h01, 6'b000000);
+    end
+    table_race(0, 8'h00, 6'b010101);
+    table_race(0, 8'h00, 6'b101010);
+    table_race(3, 8'h00, 6'b001100);
+    table_race(3, 8'h01, 6'b110011);
+    note("same-cycle table writes and reads done");
+    cycles(100);
+  endtask
+
+  task automatic test_mute();
+    longint frame;
+    longint effect_edge;
+    int widths[5];
+    watchdog_cycles = 20000;
+    random_lanes();
+    bring_up('{0, 3});
+
+    note("pin pulses");
+    widths = '{1, 2, 3, 9, 40};
+    foreach (widths[i]) begin
+      set_pin(1);
+      cycles(widths[i] - 1);
+      set_pin(0);
+      cycles(20 + i);
+    end
+
+    note("MUTE command");
+    send(COMMAND_MUTE, 0, 1);
+    cycles(200);
+    send(COMMAND_MUTE, 0, 0);
+    cycles(100);
+
+    note("pin and command together");
+    set_pin(1);
+    send(COMMAND_MUTE, 0, 1);
+    set_pin(0);
+    cycles(50);
+    send(COMMAND_MUTE, 0, 0);
+    cycles(60);
+    send(COMMAND_MUTE, 0, 1);
+    set_pin(1);
+    send(COMMAND_MUTE, 0, 0);
+    cycles(30);
+    set_pin(0);
+    cycles(60);
+
+    // the pin falls at edges around the one where the mute bit rises or falls
+    for (int offset = -2; offset <= 2; offset++) begin
+      set_pin(1);
+      frame = reserve_frame(make_packet(COMMAND_MUTE, 0, (offset + 2) % 2));
+      effect_edge = g_of(4 * (FRAME_WORDS * frame + FRAME_WORDS - 1)) + MUTE_EDGE_DELAY;
+      while (cycle < effect_edge + offset - 1) @(posedge core_clk);
+      #(PIN_DELAY_PS);
+      mute = 0;
+      cycles(40);
+    end
+    send(COMMAND_MUTE, 0, 0);
+    cycles(40);
+
+    note("writes while muted by the pin");
+    set_pin(1);
+    load_alphabet_entries(0);
+    send(COMMAND_LEVEL, 16'h0006, 32'h300);
+    send(COMMAND_LEVEL, 16'h0013, 32'h5A0);
+    send(COMMAND_COEF, 16'h0008, 32'(-96) & 32'h3FF);
+    send(COMMAND_COEF, 16'h000E, 64);
+    send(COMMAND_COEF, 16'h0011, 230);
+    cycles(20);
+    set_pin(0);
+    cycles(200);
+
+    note("writes while muted by the command");
+    send(COMMAND_MUTE, 0, 1);
+    send(COMMAND_TABLE, 16'h0400, random_entry(600, 300));
+    send(COMMAND_TABLE, 16'h00FF, random_entry(600, 300));
+    send(COMMAND_LEVEL, 16'h000C, 32'(-1200) & 32'hFFF);
+    send(COMMAND_COEF, 16'h0002, 50);
+    send(COMMAND_MUTE, 0, 0);
+    send(COMMAND_TABLE, 16'h0403, random_entry(600, 300));
+    cycles(200);
+  endtask
+
+  task automatic test_parity();
+    watchdog_cycles = 20000;
+    random_lanes();
+    set_alphabet('{0, 3});
+    power_up();
+    wait_lock(1200);
+
+    note("bad parity everywhere, then a core reset while muted");
+    load_alphabet_entries(1);
+    set_pin(1);
+    cycles(80);
+    core_reset(8);
+    set_pin(1);
+    wait_lock(1200);
+
+    note("tables loaded while muted, then unmuted");
+    load_alphabet_entries(0);
+    load_fir();
+    send(COMMAND_MUTE, 0, 0);
+    set_pin(0);
+    wait_codes(200);
+    cycles(300);
+
+    note("entry written with address bit 15");
+    send(COMMAND_TABLE, 16'h8400, random_entry(600, 300));
+    cycles(100);
+    send(COMMAND_TABLE, 16'h0400, random_entry(600, 300));
+    cycles(40);
+    send(COMMAND_CLEAR, 0, 0);
+    cycles(200);
+
+    note("bad entry read only while muted");
+    set_pin(1);
+    send(COMMAND_TABLE, 16'h84FF, random_entry(600, 300));
+    cycles(200);
+    send(COMMAND_TABLE, 16'h04FF, random_entry(600, 300));
+    cycles(60);
+    set_pin(0);
+    cycles(300);
+  endtask
+
+  task automatic test_slip();
+    int delays[LANES];
+    watchdog_cycles = 16000;
+    random_lanes();
+    delays = '{1, 2, 1, 2};
+    lane_delay = delays;
+    bring_up('{0, 3});
+
+    note("lane 2 drops a word mid-frame");
+    cycles(100);
+    slip_lane(2, -1, 0);
+    wait_lock(1200);
+    wait_codes(200);
+    cycles(200);
+
+    note("lane 1 repeats its marker position word");
+    slip_lane(1, 1, 1);
+    wait_lock(1200);
+    wait_codes(200);
+    cycles(200);
+
+    note("lane 0 repeats a word mid-frame");
+    slip_lane(0, 1, 0);
+    wait_lock(1200);
+    wait_codes(200);
+    cycles(200);
+
+    note("lane 3 drops the word before its marker");
+    slip_lane(3, -1, 1);
+    wait_lock(1200);
+    wait_codes(200);
+    cycles(200);
+  endtask
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) period_ps = period_ns * 1000.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    model = new(TAPS);
+    for (int i = 0; i < 8; i++) void'(random_next());
+    case (test_name)
+      "workload": test_workload();
+      "skew": test_skew();
+      "resets": test_resets();
+      "lane_stop": test_lane_stop();
+      "config": test_config();
+      "table_rw": test_table_rw();
+      "mute": test_mute();
+      "parity": test_parity();
+      "slip": test_slip();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    finish_run();
+  end
+
+endmodule
