@@ -65,8 +65,8 @@ the resets, which are asynchronous and are synchronized inside the block.
    * - ``stat_lane_fault[3:0]``
      - out
      - core_clk
-     - Sticky. Bit ``N`` is set when lane ``N`` caused a loss of lock or a
-       failed lock attempt.
+     - Sticky. Bit ``N`` is set when lane ``N`` caused a loss of lock or
+       showed no marker for 288 cycles of search.
    * - ``stat_crc_err``
      - out
      - core_clk
@@ -74,8 +74,8 @@ the resets, which are asynchronous and are synchronized inside the block.
    * - ``stat_parity_err``
      - out
      - core_clk
-     - Sticky. A table entry read for a valid output word failed its parity
-       check.
+     - Sticky. A table entry used by a word shown at the port failed its
+       parity check.
    * - ``scan_en``
      - in
      - test clock
@@ -150,7 +150,9 @@ Each sample is corrected by a table lookup and a per-phase FIR.
    limited to the range -128 to 127, plus 128. So ``8'h80`` is the middle
    code, and it is also the mute code.
 
-The block is built with ``TAPS`` = 3.
+The block is built with ``TAPS`` = 2, so each output uses ``x(n-1)`` and
+``x(n)``, and the default coefficients are ``C[p][0] = 0`` and
+``C[p][1] = 256``.
 
 Pipeline and latency
 --------------------
@@ -332,6 +334,9 @@ bit and the lack of lock.
   falling after edge ``G(e) + 4``: corrected codes start with stream word
   ``e + 5`` at edge ``G(e) + 13``.
 
+After a lock, the lock term of ``muted`` clears after edge ``G(0) + 1``, so
+stream word 2 is the first word shown.
+
 In general, word ``s`` reaches the port with its corrected codes if and only
 if ``muted`` was low before every edge from ``G(s)`` to ``G(s) + 8`` and
 words ``s - 1``, ``s`` and ``s + 1`` were read while locked. Otherwise its
@@ -342,11 +347,14 @@ slot clocks running.
 Parity check
 ------------
 
-Every table read is checked. A mismatch sets ``stat_parity_err`` only for a
-word that reaches the port with its corrected codes. The codes of that word
-are still computed from the stored level and glitch terms. So stale macro
-outputs left from before a mute, or random contents read while the slots
-were idle, never set the flag.
+Every table read is checked. A mismatch sets ``stat_parity_err`` only when a
+sample made from the failing entry is used by a word that reaches the port
+with its corrected codes. That is its own word, and also the next word when
+the sample is in slot 23, because the next word's slot 0 takes it as
+``x(n-1)``. The flag is set at the edge after the port edge of the word that
+used the sample. The codes are still computed from the stored level and
+glitch terms. So stale macro outputs left from before a mute, or random
+contents read while the slots were idle, never set the flag.
 
 Lock
 ----
@@ -360,9 +368,9 @@ lane's marker word as written. The rotation then starts at
 ``R = max over N of (t_N - N) + 5``, and lane ``N``'s marker word is read at
 edge ``R + N``, lane 0 first, so the four marker words fall in one rotation
 round. Lock rises at the edge at which the gearbox register takes lane 0's
-marker word, ``G(0) = R``. The specification's section on the buffer depth budget shows how this
-margin and the checks below cover 4 words of skew plus one word of wander
-either way.
+marker word, ``G(0) = R``. The specification's section on the buffer depth
+budget shows how this margin and the checks below cover 4 words of skew plus
+one word of wander either way.
 
 While locked, lock is lost, ``stat_locked`` falls, the port mutes and
 ``stat_lane_fault[N]`` is set, when lane ``N`` does one of the following:
@@ -411,8 +419,13 @@ is in reset.
        registers return to their defaults, the status flags clear and
        ``stat_muted`` is high. Every slot clock runs while the reset lasts,
        so gated registers reset too. Table contents and the lane write sides
-       are untouched. The core leaves reset at the second rising edge of
-       ``core_clk`` after ``rst_core_n`` rises, and then searches for lock.
+       are untouched. The reset acts from the second rising edge of
+       ``core_clk`` after ``rst_core_n`` falls: registers take their reset
+       values at the third edge, and the port shows ``8'h80`` from the
+       fourth. A TABLE write lands if its edge ``G(e) + 5`` comes no later
+       than the second edge, and is lost otherwise. The core leaves reset at
+       the second rising edge after ``rst_core_n`` rises, and then searches
+       for lock.
    * - ``lane_rst_nN``
      - Stops the writes of lane ``N`` and clears its write pointer. The
        lane's reset is also synchronized on ``core_clk``, so the core sees it
@@ -438,7 +451,26 @@ never written, and that word never reaches the port with corrected codes.
 Status outputs
 --------------
 
-All ``stat_*`` outputs are registered. After a core reset ``stat_locked`` is
-low, ``stat_muted`` is high and the sticky flags are clear. A sticky flag is
-set within 12 core cycles of its cause and stays set until a CLEAR packet or a
-core reset.
+All ``stat_*`` outputs are registered. ``stat_locked`` follows lock and
+``stat_muted`` follows the ``muted`` register, each one edge later. So
+``stat_muted`` can fall up to 8 cycles before the port shows corrected codes.
+After a core reset ``stat_locked`` is low, ``stat_muted`` is high and the
+sticky flags are clear.
+
+A sticky flag is set at a fixed edge after its cause and stays set until a
+CLEAR packet or a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Flag
+     - Set at
+   * - ``stat_lane_fault[N]``
+     - The edge after lock falls for a fault of lane ``N``, or the second
+       edge after the 288th cycle that the search has waited for its
+       marker.
+   * - ``stat_crc_err``
+     - Edge ``G(e) + 3`` for a frame that ends at word ``e``.
+   * - ``stat_parity_err``
+     - Edge ``G(s) + 9`` for a word ``s`` shown at edge ``G(s) + 8``.

@@ -63,14 +63,42 @@ module dac_out
   assign show = tag[7] & ~muted;
 
   // parity errors from the sample stage, delayed to the tap sum
+  // A word shown at the port also uses the first samples of the next word and the last samples
+  // of the previous one through the FIR taps, so their entries count for it too.
+  localparam int LEFT = CENTER_TAP;
+  localparam int RIGHT = TAPS - 1 - CENTER_TAP;
+
   logic parity_sample;
   logic parity_product;
   logic parity_held;
+  logic first_sample;
+  logic first_product;
+  logic last_sample;
+  logic last_product;
+  logic last_held;
+  logic last_previous;
 
   always_ff @(posedge core_clk) begin
     parity_sample <= |slot_parity_error;
     parity_product <= parity_sample;
     parity_held <= parity_product;
+  end
+
+  if (RIGHT > 0) begin : g_first
+    always_ff @(posedge core_clk) begin
+      first_sample <= |slot_parity_error[RIGHT-1:0];
+      first_product <= first_sample;
+    end
+  end else begin : g_no_first
+    assign first_sample = 1'b0;
+    assign first_product = 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    last_sample <= |slot_parity_error[SLOTS-1:SLOTS-LEFT];
+    last_product <= last_sample;
+    last_held <= last_product;
+    last_previous <= last_held;
   end
 
   // port register
@@ -79,7 +107,7 @@ module dac_out
       dac_code[8*s +: 8] <= show ? slot_code[s] : 8'h80;
     end
     dac_frame <= show & frame[7];
-    parity_event <= show & parity_held;
+    parity_event <= show & (parity_held | first_product | last_previous);
   end
 
 endmodule

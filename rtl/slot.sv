@@ -234,7 +234,7 @@ module slot
     tap_sum <= {early_sum[2*EARLY_TAPS-1], early_carry[2*EARLY_TAPS-1]};
   end
 
-  // last slot: add the product of slot 0 of the next word
+  // product of slot 0 of the next word, in the last slot only
   localparam int FINAL_OPERANDS = 2 + 2 * (TAPS - EARLY_TAPS);
 
   logic [FINAL_OPERANDS-1:0][SUM_BITS-1:0] final_operand;
