@@ -1,15 +1,14 @@
 GAYAL-DPC design review
 =======================
 
-The plan was reviewed before any design work. The reviewers had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it and reported only faults they could show with a failing
-case. Rows R1 to R9 come from that review. Rows R10 to R13 come from a second
-set of cases raised later against the changed plan. The plan was fixed for
-each row, and the fix column says what the design does now, as defined in
-"GAYAL-DPC interface" and "GAYAL-DPC specification". "Planned" marks a test
-that does not exist yet. The bench runs named here are written but have not
-yet passed on the full RTL.
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. Only faults that could be
+shown with a failing case were kept. Rows R1 to R9 come from that review.
+Rows R10 to R13 come from a second set of cases raised later against the
+changed plan. The plan was fixed for each row, and the fix column says what
+the design does now, as defined in "GAYAL-DPC interface" and "GAYAL-DPC
+specification". "Planned" marks a test or run that does not exist yet. Every
+bench run named here passes on the full RTL at ``TAPS`` = 2.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +25,7 @@ yet passed on the full RTL.
        has left E7 when E8 sums. Every slot 0 code uses the wrong left
        neighbour.
      - Products that cross the word boundary are held once more beside E7
-       (``H(H+1)/2`` registers, one at ``TAPS`` = 3). Latency stays 9.
+       (``H(H+1)/2`` carry-save pairs, one at ``TAPS`` = 2). Latency stays 9.
      - ``+test=workload``: nonzero left taps on every phase and an isolated
        impulse at slot 23.
    * - R2
@@ -108,7 +107,7 @@ yet passed on the full RTL.
      - With 4 taps slot 0 needs two samples of the previous word, and more
        boundary history.
      - Boundary registers are sized from ``TAPS``.
-     - Bench at ``TAPS`` = 3, model self-test at 2, 3 and 4.
+     - Bench at ``TAPS`` = 2, model self-test at 2, 3 and 4.
    * - R10
      - Serious
      - The depth budget left out the rotation offset of up to 0.75 word.
@@ -119,8 +118,9 @@ yet passed on the full RTL.
        Both checks are sound, and every legal case keeps at least 91 ps of
        margin within the 850 ps pointer bound. A check at ``r + 3``, tried
        first, tripped on legal cases with unequal pointer paths.
-     - ``scripts/depth_budget.py``, ``+test=skew``. The RTL bench has no
-       pointer delay, so it cannot show the trip.
+     - ``scripts/depth_budget.py`` in the test suite (it fails with the
+       check at ``r + 3``), ``+test=skew``. The RTL bench has no pointer
+       delay, so it cannot show the trip.
    * - R11
      - Serious
      - An idle configuration bit of all zeros would be a valid packet that

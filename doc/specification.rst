@@ -4,9 +4,9 @@ GAYAL-DPC specification
 GAYAL-DPC sits between the four host-side lane receivers of one line lane and a
 4-way time-interleaved DAC. It aligns the four host lanes into one stream of 24
 PAM4 symbols per core cycle, corrects each symbol for the pattern of the three
-symbols before it with a table lookup, filters the result across neighbouring
-samples to cancel the skew and gain mismatch between the DAC phases, and hands
-24 8-bit codes per cycle to the DAC serializer. The core clock runs at
+symbols before it with a table lookup, filters the result with the sample
+before it to cancel the skew and gain mismatch between the DAC phases, and
+hands 24 8-bit codes per cycle to the DAC serializer. The core clock runs at
 1.0625 GHz (941.176 ps), so the block carries 25.5 GBd without bubbles. It is
 built flat on ASAP7 as one level, ``gayal_dpc``.
 
@@ -30,9 +30,10 @@ and 1. The slot's index is then ``{3, 0, 2, 1}`` = 0xC9, so it reads row 0x64
 of its macro and takes the upper half (index bit 0 is 1). If that entry holds
 a level term of 16 and a glitch term of -8, the sample is
 ``x = L[3][1] + 16 - 8 = -512 + 8 = -504`` (-31.5 DAC steps, since x has four
-fraction bits). Slot 7 multiplies x by the three coefficients that use it, one
-for each of slots 6, 7 and 8. With the default coefficients only the centre tap
-is 1.0, so ``y = 256 * -504 = -129024`` and the code is
+fraction bits). Slot 7 multiplies x by the two coefficients that use it,
+``C[3][1]`` for its own output and ``C[0][0]`` for slot 8, which takes it as
+``x(n-1)``. With the default coefficients only the own tap is 1.0, so
+``y = 256 * -504 = -129024`` and the code is
 ``floor((y + 2048) / 4096) + 128 = 97`` (0x61). With the port unmuted it
 appears on ``dac_code[63:56]`` from edge ``G(22) + 8``.
 
@@ -76,16 +77,17 @@ the valid tag and all control logic are on the ungated branch.
      - Channel
    * - E6
      - ``G(s) + 5``
-     - Products of ``x`` with the ``TAPS`` coefficients that use it.
+     - Products of ``x`` with the ``TAPS`` coefficients that use it, each as
+       a carry-save pair of two 25-bit words.
      - Channel
    * - E7
      - ``G(s) + 6``
-     - Products held. Products that cross the word boundary are held once
-       more.
+     - Carry-save tap sum of the products that the slot's own output needs.
+       Slot 23's boundary product is held once more beside it.
      - Channel
    * - E8
      - ``G(s) + 7``
-     - Tap sum, rounding and saturation to the 8-bit code.
+     - One 25-bit add, rounding and saturation to the 8-bit code.
      - Channel
    * - E9
      - ``G(s) + 8``
@@ -93,11 +95,13 @@ the valid tag and all control logic are on the ungated branch.
      - East strip
 
 The latency from the buffer read to the DAC port is 9 core cycles against the
-limit of 10. It is fixed by construction and does not depend on lock. We keep
-the spare cycle for timing and spend it only if a placed run shows that the
-multiply stage cannot close, most likely as a carry-save register between E6
-and E8. That would move the port to ``G(s) + 9`` and every mute exit by one
-cycle, while the effect words of configuration writes stay as they are.
+limit of 10. It is fixed by construction and does not depend on lock. The
+spare cycle is not used. The plan kept it for a carry-save register in the
+multiply stage, and that split now fits inside E6 to E8 at no cost in latency
+(section "Multiply and sum stages"). If a placed run still missed, spending
+the cycle would move the port to ``G(s) + 9`` and every mute exit by one
+cycle, while the effect words of configuration writes would stay as they
+are.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -129,9 +133,8 @@ setup 22.6 ps), because every flop is a scan flop after the swap.
      - 744.9
 
 The estimates below add SS library delays at 30 ps slew and 3 fF load (XOR2 and
-AO22 about 40 ps, AO21 39 ps, full adder sum 98 ps), assuming parallel-prefix
-carry-propagate adders. They hold no wire and are replaced by the trial
-synthesis and placement.
+AO22 about 40 ps, AO21 39 ps, full adder sum 98 ps). They hold no wire. For E5
+to E9 the trial synthesis in the next section replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -159,46 +162,85 @@ synthesis and placement.
        5% derate (252 ps), half select, entry register
      - 300 ps
      - About 580 ps left
-   * - E5
-     - Level select, one 3:2 level, 14-bit add. Parity tree beside it
-     - 420 ps
-     -
-   * - E6
-     - Booth digit decode from the coefficient copy, row select with the
-       fan-out of ``x``, three 3:2 levels, 23-bit add
-     - 620 to 770 ps
-     - Tightest stage
-   * - E7
-     - Register to register
-     - Wire only
-     -
-   * - E8
-     - One 3:2 level, 25-bit add, saturation, plus the links from the
-       neighbour slots
-     - 500 ps
-     - Links up to about 80 um
-   * - E9
-     - Code register to the mute select and the port register
-     - 45 ps
-     - Wire up to about 200 um
    * - Macro write
      - Write-port register to the macro pins, captured on the falling edge:
        470.6 - 28 - 15 - 93.5 - 55 ps
      - 279 ps left
      - Wire only
 
-The multiply stage is the one to watch. A 14 x 10 array without recoding
-needs ten rows and five 3:2 levels, about 800 ps by the same count, which does
-not fit. Radix-4 Booth recoding of the 10-bit coefficient gives five rows plus
-one for the sign corrections and three 3:2 levels. The range of the estimate
-comes from the 3:2 cell (two XOR levels or the full adder) and from which
-operand arrives last. The coefficient side is the slower one, because its
-digit decode fans out to 15 row bits. If E6 still misses after placement,
-there are two cheaper steps before the spare cycle. The coefficient copy can
-be stored already recoded (one, two and negative per digit), which takes the
-digit decode of about 80 ps off the path. The product can also leave E6 as a
-carry-save pair, which moves the 23-bit add of about 270 ps into E8, where
-there is room.
+Multiply and sum stages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's estimates assumed parallel-prefix adders. The first trial synthesis
+took the adders as plain additions in the RTL, and they came out far slower
+than that. E6 arrived at 1,303 ps, E8 at 1,003 ps and E5 at 808 ps, well past
+the cycle. The plan's fallback, a carry-save product
+with its add moved into E8, did not fit either, because it grows E8 from about
+500 ps to about 770 ps by the plan's own figures, against 745 ps.
+
+We changed the datapath in four ways, none of which costs latency:
+
+* E5 adds the three terms with one 3:2 level and a 14-bit Kogge-Stone adder.
+* The coefficient copies hold radix-4 Booth digits instead of the 10-bit
+  value. Each of the five digits is stored as three bits (one, two and
+  negative), so a tap takes 15 bits instead of 10. The recoding is done when
+  a COEF write loads the copy, which takes the digit decode and its fan-out
+  off the E6 path.
+* E6 selects ``x``, ``2x`` or 0 for each digit, inverts it for a negative
+  digit, and reduces the five rows and a sixth row of constants in three 3:2
+  levels. The product is registered as a carry-save pair, with no
+  carry-propagate add.
+* E7 only held products in the plan. Now each slot reduces there the pairs
+  that its own output needs to one carry-save tap sum, so E8 is left with a
+  single 25-bit Kogge-Stone add, the rounding and the saturation.
+
+The adders in E5 and E8 are written out as Kogge-Stone networks, and their
+generate and propagate levels carry a keep attribute, because synthesis
+otherwise folds them back into a ripple chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 16 16 16
+
+   * - Stage
+     - Path as built
+     - Plan estimate
+     - First trial
+     - As built
+   * - E5
+     - Level select, one 3:2 level, 14-bit Kogge-Stone add. Parity tree
+       beside it
+     - 420 ps
+     - 808 ps
+     - about 550 ps
+   * - E6
+     - Booth row select with the fan-out of ``x``, three 3:2 levels
+     - 620 to 770 ps
+     - 1,303 ps
+     - 459 to 480 ps
+   * - E7
+     - Links from the neighbour slot, two 3:2 levels
+     - Wire only
+     - not reported
+     - 398 ps or less
+   * - E8
+     - 25-bit Kogge-Stone add, saturation
+     - 500 ps
+     - 1,003 ps
+     - 446 ps or less
+   * - E9
+     - Code register to the mute select and the port register
+     - 45 ps
+     - not reported
+     - 220 ps
+
+The trial figures are arrivals at SS after synthesis, with ideal clocks,
+before placement, with no wire and without the scan flops. They include the
+launch flop, which the estimates leave out. E5 is now the slowest stage and
+arrives about 390 ps before the end of the cycle. That room has to cover the
+scan flops, derates, uncertainty, setup and the wires, which only the placed
+run with the clock tree will show. The spare latency cycle stays in reserve
+until then.
 
 Units and clocks
 ----------------
@@ -230,8 +272,8 @@ Units and clocks
        channel copies
      - ``core_clk``
    * - ``slot`` (x24)
-     - Index, table wrapper, sample, products, tap sum, local level and
-       coefficient copies
+     - Index, table wrapper, sample, carry-save products, tap sum, final
+       add, local level copies and Booth-coded coefficient copies
      - Gated ``core_clk``, write-gated for the copies
    * - ``table_ram`` (x24)
      - Wrapper of one ``fakeregfile_128x64``
@@ -246,9 +288,31 @@ Units and clocks
      - Two-stage synchronizer, reset synchronizer, ICG wrapper
      - Any
 
-The sizing parameter is ``TAPS``, the FIR taps per slot, set to 3 in the RTL
-package. The FIR sets most of the size, so ``TAPS`` is the knob that brings
-the block to its planned 50,000 cells after the first synthesis.
+The sizing parameter is ``TAPS``, the FIR taps per slot, set in the RTL
+package. The FIR sets most of the size, so the first synthesis was run at
+each legal value (ORFS, ASAP7 LVT cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``TAPS``
+     - Cells, buffers included
+     - Cells without buffers
+   * - 2
+     - 57,968
+     - 52.2k
+   * - 3
+     - 70,710
+     - 64.1k
+   * - 4
+     - 84,493
+     - 76.6k
+
+Two taps come nearest the planned 50,000 cells, so the block is built with
+``TAPS`` = 2. Each output then uses ``x(n-1)`` and ``x(n)``, with no right
+neighbour, and the default coefficients are ``C[p][0] = 0`` and
+``C[p][1] = 256``. The RTL is written for any value from 2 to 4.
 
 Table memories
 --------------
@@ -322,25 +386,38 @@ FIR
 ---
 
 The filter is written in transposed form. Each slot multiplies its own sample
-by every coefficient that it contributes, one per tap: tap ``j`` of slot ``s``
+by every coefficient that it contributes, one per tap. Tap ``j`` of slot ``s``
 serves the output of slot ``s - j + H`` (``H = TAPS / 2`` rounded down), and
 the slot keeps a copy of that output's coefficient
-``C[(s - j + H) mod 4][j]``. So every link between slots starts at a product
-register and ends at the tap-sum adder, and the multipliers see only local
-operands.
+``C[(s - j + H) mod 4][j]``. At ``TAPS`` = 2, ``H`` is 1, so tap 1 serves the
+slot's own output and tap 0 serves slot ``s + 1``. Every link between slots
+starts at a product register and ends at the E7 reduction, and the
+multipliers see only local operands.
 
-At E8 slot ``k`` of word ``w`` needs the products of word ``w`` from E7, and
-slot 23 also needs slot 0's product of word ``w + 1``, which is in E6 at that
-time. Slot 0 needs slot 23's product of word ``w - 1``, which has already left
-E7. Those boundary products are held once more in a second register beside
-E7, which adds no latency. The products that cross the boundary are tap ``j``
-of slots ``24 - H + j`` to 23 for ``j < H``, which is ``H(H+1)/2`` registers of
-23 bits: one at ``TAPS`` = 2 or 3, three at ``TAPS`` = 4.
+At E7 slot ``k`` of word ``w`` reduces its own tap 1 product and slot
+``k - 1``'s tap 0 product, both of word ``w`` and both straight from their E6
+registers. Slot 0 needs slot 23's tap 0 product of word ``w - 1``, which E6
+has already replaced, so slot 23 holds that product once more in a boundary
+register. This adds no latency. In general the products that cross the
+boundary into the next word are tap ``j`` of slots ``24 - H + j`` to 23 for
+``j < H``, which is ``H(H+1)/2`` carry-save pairs: one at ``TAPS`` = 2 or 3,
+three at ``TAPS`` = 4. At 3 or 4 taps slot 23 also needs slot 0's product of
+word ``w + 1``, which leaves E6 one cycle later. That pair joins the tap sum
+in E8 through two more 3:2 levels, in slot 23 only. At 2 taps no output looks
+forward.
 
 The widths follow from the ranges. ``|x|`` is at most 6144 (three 12-bit
 terms), so with ``|C|`` at most 512 a product fits 23 bits and a sum of up to
-four products fits 25. The rounding constant 2048 rides in a free bit of the
-centre tap's sign-correction row, so the tap sum has no extra operand.
+four products fits 25. The carry-save words are kept modulo 2^25, which loses
+nothing because the true tap sum fits 25 bits. Each Booth row has its sign
+bit inverted, and the sixth row carries the constant that corrects all five,
+plus the 1 that completes each negative digit. The rounding constant 2048
+sits in bit 11 of the own tap's sixth row, which that row leaves free, so
+every output gets it once and the tap sum has no extra operand.
+
+E8 adds the two words of the tap sum. The code is bits 19 to 12 of the result
+with bit 19 inverted. If bits 24 to 19 do not all agree, the code saturates
+to 0x00 or 0xFF by the sign.
 
 Configuration
 -------------
@@ -376,12 +453,20 @@ must not trust it at once. A valid tag travels beside the slot pipeline in a
 word ``s + 1``, and it is cleared at any stage where ``muted`` is high. The
 port register shows the 24 codes only while the tag of its word has survived
 and ``muted`` is low, and shows 8'h80 otherwise. The frame strobe and the
-parity event travel beside the tag and are masked the same way. The exact cycle-by-cycle rule is in the interface, section
-"Muting".
+parity event travel beside the tag and are masked the same way. The exact
+cycle-by-cycle rule is in the interface, section "Muting". At 2 taps no
+output uses word ``s + 1``, and the tag still takes it in, so that the port
+rule is the same for every ``TAPS``.
 
-During a core reset the channel gates are forced open, so the gated registers
-clock and reset too. After the reset the tag is empty and the port shows
-8'h80 until a clean word arrives.
+After a lock, ``muted`` loads the new lock state at ``G(0) + 1``, and word 0
+lacks a locked word before it. Word 2 is therefore the first word shown, at
+``G(2) + 8``.
+
+During a core reset the channel and write gates are forced open. The level
+and coefficient copies and the table write enables reset on the write-gated
+clock. The slot pipeline registers have no reset and are only clocked, and
+the tag, which is empty after the reset, keeps whatever they hold away from
+the port until a clean word arrives.
 
 Parity check
 ~~~~~~~~~~~~
@@ -390,8 +475,13 @@ Each parity bit is the even parity of one 3-bit group of the entry. The bits
 are made in ``config_regs`` on write and checked in each slot at E5. The 24
 slot results are ORed and delayed beside the tag to the port edge, and
 ``stat_parity_err`` is set only for a word that reaches the port with its
-codes. Stale macro outputs from before a mute, or random contents read while
-the tables are still being loaded at power-up, therefore never set the flag.
+codes. Slot 23's result is also delayed by one more word and counted for the
+next word, because that word's slot 0 uses the sample as ``x(n-1)``. A bad
+entry in slot 23 of a muted word therefore still sets the flag when the next
+word is shown. At 3 or 4 taps the first slots' results count for the word
+before in the same way. Stale macro outputs from before a mute, or random
+contents read while the tables are still being loaded at power-up, never set
+the flag.
 
 Clocks and resets
 -----------------
@@ -407,7 +497,7 @@ Clocks and resets
    * - ``core_clk``
      - 941.176 ps
      - South edge, centre
-     - About 7,800 flops and 48 macro clock pins
+     - About 8,100 flops and 48 macro clock pins
    * - ``lane_clk0`` to ``lane_clk3``
      - 3764.706 ps
      - West edge, beside each lane
@@ -430,10 +520,17 @@ lane reset has one synchronizer on its lane clock and a second one on
 
 A core reset alone takes the core out of lock and mutes the port. The
 configuration registers return to their defaults, the status flags clear, and
-the channel and write gates are forced open while it lasts, so the slot
-registers and the level and coefficient copies reset too. The table contents
+the channel and write gates are forced open while it lasts. The table contents
 and the lane write sides are not touched. The lanes keep writing their
 buffers, and the core searches for lock again when it leaves reset.
+
+The synchronizer raises the core reset after the second ``core_clk`` edge
+after ``rst_core_n`` falls, so the registers take their reset values at the
+third edge and the port shows 8'h80 from the fourth. A TABLE write in flight
+lands if its write-port registers load (``G(e) + 5``) at the second edge or
+earlier, because the macro then writes half a cycle later with the enable
+already loaded. From the third edge the reset clears the table write enables
+and the write is lost.
 
 A lane reset alone stops that lane's writes and clears its write count and
 Gray register. In the core it drops lock, mutes and sets the lane's fault
@@ -441,6 +538,17 @@ bit. The core ignores the lane's pointer while the reset lasts and for 32
 cycles after it ends, because a pointer cleared to zero is a jump of more than
 one bit on the Gray bus and must never be read. The other lanes keep writing.
 The core then searches again and relocks with the same read-to-port latency.
+
+The lane side can take its reset late. If the lane clock stops during the
+reset, or the pulse spans fewer than three lane clock edges, the lane's
+synchronizer may apply it only when the clock runs again, after the core's 32
+cycles have run out, and the pointer then jumps back to zero. So
+``lane_align`` compares each synchronized pointer with its value one cycle
+earlier. Any change other than one word restarts the 32 cycles and, if the
+block is locked, drops lock and sets the lane's fault bit. The host must
+still hold a lane reset for at least three lane clock edges with the clock
+running. Only then is the lane side certain to take the reset, and the first
+word written after it is the one that the interface names.
 
 No port takes a transfer while the logic behind it is in reset. Lane data
 presented during its lane's reset is dropped, the ``mute`` pin is sampled from
@@ -451,14 +559,34 @@ Lock
 ----
 
 While searching, ``lane_align`` follows each lane's synchronized pointer and
-looks at the marker bit of every word as it becomes visible. It records
-``t_N``, the edge at which lane ``N``'s marker word became visible. When all
-four lanes have shown a marker within 64 cycles of each other, it starts the
-rotation at ``R = max_N(t_N - N) + 5`` and reads lane ``N``'s marker at
-``R + N``, so the four marker words are read in one round, lane 0 first. From
-then on lane ``N``'s word ``j`` after its marker is read at
-``R + N + 4j``. The lane that sets ``R`` is read 5 cycles after its marker
-became visible, and every other lane later.
+looks at the marker bit of every word as it becomes visible. Words that were
+already visible when the search started are skipped, because their visible
+edge is unknown and an old marker would place the reads too late. It records
+``t_N``, the edge at which lane ``N``'s marker word became visible. The first
+marker opens a window of 24 cycles. When all four lanes have shown a marker
+inside it, which means the latest ``t_N`` is at most 23 cycles after the
+first, it starts the rotation at ``R = max_N(t_N - N) + 5`` and reads lane
+``N``'s marker at ``R + N``, so the four marker words are read in one round,
+lane 0 first. Lock rises at ``R``, which is ``G(0)``. From then on lane
+``N``'s word ``j`` after its marker is read at ``R + N + 4j``. The lane that
+sets ``R`` is read 5 cycles after its marker became visible, and every other
+lane later.
+
+Legal lanes show their markers within 17 cycles of each other. The skew is at
+most 16 cycles, the pointer paths differ by less than one cycle, and the
+first stage's sampling adds at most one more (section "Depth budget"). The
+window leaves margin over that and turns away most skews that the buffer
+cannot hold. Up to 5.5 words of skew always pass it, and more than 6.25 words
+never do. Above 4 words nothing is promised, and the block may lock and run,
+lock and then drop with an overflow, or stay unlocked. Beyond 6.25 words the
+window closes in every frame, so the block stays unlocked with no lane
+fault.
+
+A failed attempt sets no fault, and the search goes on with the next marker.
+A lane is flagged missing only when it has shown no marker for 288 cycles of
+search, one frame of 256 cycles plus 32 cycles of margin. A healthy lane
+shows a marker every 256 cycles, so a search that starts between the lanes'
+markers costs at most one frame and blames nobody.
 
 While locked, each read of lane ``N``'s word ``j`` at edge ``r`` is watched:
 
@@ -467,13 +595,22 @@ While locked, each read of lane ``N``'s word ``j`` at edge ``r`` is watched:
 * A marker bit out of place, which catches a lane that has slipped by whole
   words.
 * The lane's reset.
+* A jump of the synchronized pointer by anything other than one word.
 
-Any of them drops lock, mutes the port before the word reaches it, sets the
-lane's fault bit and starts a new search. A stopped lane clock shows up as an
-underflow. Relocking repeats the read-to-port latency of 9 cycles. With the
-lane phases unchanged, the latency from a lane's pins to the port repeats too,
-except when a pointer change lands inside the first synchronizer stage's
-aperture, where it can differ by one core cycle.
+Any of them drops lock, mutes the port before a word whose codes depend on
+the faulty word reaches it, sets the lane's fault bit and starts a new
+search. A stopped lane clock shows up as an underflow. Relocking repeats the
+read-to-port latency of 9 cycles. With the lane phases unchanged, the latency
+from a lane's pins to the port repeats too, except when a pointer change
+lands inside the first synchronizer stage's aperture, where it can differ by
+one core cycle.
+
+A relock sees the skew that the lanes have at that moment. After a word of
+legal wander each way, that can be 6 words, which the 8-word buffer cannot
+hold together with the wander and the synchronizer's age. We do not size the
+buffer for it. Instead the host must keep the lanes within 4 words of each
+other at every lock, and each lane within one word of its position at the
+last lock while locked. The depth budget below covers exactly this.
 
 Depth budget
 ~~~~~~~~~~~~
@@ -508,8 +645,8 @@ at ``t_K + 5 = w_K + δ_K + f_K + 6``, so lane ``N``'s word ``j`` is read at age
 
 where ``m`` is the change of lane ``N``'s word timing since lock (wander,
 positive when the lane has moved earlier). The host allows up to 4 words of
-skew (``w_K - w_N`` at most 16) and one word of wander either way (``m``
-between -4 and 4). The rotation offset ``N - K`` is 0 to 3. The lock step of
+skew at every lock (``w_K - w_N`` at most 16) and one word of wander either
+way after it (``m`` between -4 and 4). The rotation offset ``N - K`` is 0 to 3. The lock step of
 one cycle and the synchronizer's sampling uncertainty are the same cycle here,
 because ``R`` is taken directly from the whole edge ``t_K``. The phase ``f_K``
 moves it by up to one cycle, and nothing rounds it a second time.
@@ -626,12 +763,14 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 1.6:1 with the long side east-west, sized
-for 53% utilization counting cells, taps and macros. Until the first
-synthesis gives the real cell area, we use an estimate of about 7,600 um2 of
-cells (scan flops near 0.36 um2, other cells near 0.1 um2, because the
-platform bars the smallest gates) and 6,742 um2 of macros
-(24 x 8.36 x 33.6 um). That is ``14,342 / 0.53 = 27,060`` um2, or about
-208 x 130 um. These figures are estimates.
+for 53% utilization counting cells, taps and macros. The outline is computed
+from the synthesized cell area, with each flop counted at the size of its
+scan flop. Before synthesis we estimated about 7,600 um2 of cells (scan flops
+near 0.36 um2, other cells near 0.1 um2, because the platform bars the
+smallest gates) and 6,742 um2 of macros (24 x 8.36 x 33.6 um). That is
+``14,342 / 0.53 = 27,060`` um2, or about 208 x 130 um. The first synthesis
+has 57,968 cells at ``TAPS`` = 2, about 16% more than the 50,000 behind that
+estimate, so the outline is expected to come out larger.
 
 Data flows west to east:
 
@@ -702,7 +841,7 @@ delay is matched to the gated branches.
 
 Muted, with the lanes locked, configuration alive and the tables held,
 standard-cell power must be at most 15% of full load. The flop counts at
-``TAPS`` = 3, taken from the register widths in the RTL, show where the clock
+``TAPS`` = 2, taken from the register widths in the RTL, show where the clock
 power goes:
 
 .. list-table::
@@ -714,7 +853,7 @@ power goes:
      - Clocked at full load
      - Clocked while muted
    * - Slot pipelines (gated)
-     - 4,940
+     - 5,260
      - every cycle
      - no
    * - Level and coefficient copies, write ports (write-gated)
@@ -722,7 +861,7 @@ power goes:
      - on writes
      - on writes
    * - Alignment, configuration, tag, port, status (ungated)
-     - 810
+     - 780
      - every cycle
      - every cycle
    * - Lane buffers (lane clocks)
@@ -731,8 +870,8 @@ power goes:
      - every lane cycle
 
 Counting a lane flop as a quarter of a core flop, the muted block clocks
-about 1,220 flop equivalents against about 6,160 at full load, or 20%. The
-datapath logic of the slots, most of the 50,000 cells and most of the
+about 1,190 flop equivalents against about 6,450 at full load, or 18%. The
+datapath logic of the slots, most of the 58,000 cells and most of the
 switching at full load, stops completely while muted, so the total is
 expected well below that. This is an estimate until the power run with the
 workload activity measures it.
@@ -743,7 +882,7 @@ Scan
 Every flop becomes a scan flop (``SDFH*``), swapped in by the project's own
 database script after the floorplan, because the flow's own scan replacement
 fails on ASAP7. There are 12 chains: 8 on ``core_clk`` (its gated and ungated
-branches are one domain, about 975 flops each) and one on each lane clock
+branches are one domain, about 1,010 flops each) and one on each lane clock
 (about 410 flops each). No chain crosses a domain, and no chain ends on a
 synchronizer's first stage. ``scan_en`` is the scan enable of every flop and
 the test enable of every clock gate, so the gated flops shift too. In shift

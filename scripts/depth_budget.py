@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Ages of lane words at their read against the lane buffer occupancy checks."""
 
+import argparse
+import sys
+
 import numpy as np
 
 CORE_PS = 941.176
@@ -57,8 +60,9 @@ def checks(write_word, read, delay, overflow_edge, rng):
     return underflow, overflow
 
 
-def legal_cases(label, pointer_low, pointer_high, rng):
+def legal_cases(label, pointer_low, pointer_high, rng, built_edge):
     print(f"{label}: pointer paths {pointer_low:.0f} to {pointer_high:.0f} ps")
+    faults = 0
     for overflow_edge in (3, 2):
         trips_under = trips_over = 0
         youngest, oldest = np.inf, -np.inf
@@ -74,9 +78,12 @@ def legal_cases(label, pointer_low, pointer_high, rng):
         print(f"  overflow judged at r+{overflow_edge}: ages {youngest:.3f} to {oldest:.3f} cycles"
               f" ({youngest / WORD:.3f} to {oldest / WORD:.3f} words),"
               f" legal reads tripping underflow {trips_under}, overflow {trips_over}")
+        if overflow_edge == built_edge:
+            faults += trips_under + trips_over
+    return faults
 
 
-def bad_cases(rng):
+def bad_cases(rng, built_edge):
     # every age from unwritten to long overwritten, any pointer path within the bound
     n = 2_000_000
     delay = rng.uniform(0.0, DATA_PS, n) / CORE_PS
@@ -85,12 +92,16 @@ def bad_cases(rng):
     age = read - write_word
     unwritten = age < DATA_PS / CORE_PS
     overwritten = age >= WORD * DEPTH
+    faults = 0
     for overflow_edge in (3, 2):
         underflow, overflow = checks(write_word, read, delay, overflow_edge, rng)
         passed = ~underflow & ~overflow
         print(f"  overflow judged at r+{overflow_edge}: unwritten words passed {int((passed & unwritten).sum())},"
               f" overwritten words passed {int((passed & overwritten).sum())},"
               f" oldest passing age {age[passed].max():.3f} cycles")
+        if overflow_edge == built_edge:
+            faults += int((passed & (unwritten | overwritten)).sum())
+    return faults
 
 
 def example():
@@ -107,14 +118,25 @@ def example():
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--overflow-edge", type=int, default=2,
+                        help="read offset of the overflow check in the design (r+N)")
+    args = parser.parse_args()
+
     rng = np.random.default_rng(7)
-    legal_cases("matched", 150.0, 150.0, rng)
-    legal_cases("spread", 100.0, 300.0, rng)
-    legal_cases("bound", 0.0, DATA_PS, rng)
+    faults = legal_cases("matched", 150.0, 150.0, rng, args.overflow_edge)
+    faults += legal_cases("spread", 100.0, 300.0, rng, args.overflow_edge)
+    faults += legal_cases("bound", 0.0, DATA_PS, rng, args.overflow_edge)
     print("soundness:")
-    bad_cases(rng)
+    faults += bad_cases(rng, args.overflow_edge)
     example()
+
+    if faults:
+        print(f"DEPTH BUDGET FAIL: {faults} legal reads tripped or bad words passed with the check at r+{args.overflow_edge}")
+        return 1
+    print(f"DEPTH BUDGET PASS: check at r+{args.overflow_edge}")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

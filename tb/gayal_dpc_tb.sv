@@ -5,7 +5,7 @@ module gayal_dpc_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int TAPS = 3;
+  localparam int TAPS = 2;
   localparam int LANES = 4;
   localparam longint CORE_ORIGIN_PS = 1000;
   localparam longint LANE_ORIGIN_PS = 3000;
