@@ -5,10 +5,13 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. Only faults that could be
 shown with a failing case were kept. Rows R1 to R9 come from that review.
 Rows R10 to R13 come from a second set of cases raised later against the
-changed plan. The plan was fixed for each row, and the fix column says what
-the design does now, as defined in "GAYAL-DPC interface" and "GAYAL-DPC
-specification". "Planned" marks a test or run that does not exist yet. Every
-bench run named here passes on the full RTL at ``TAPS`` = 2.
+changed plan. Rows R14 to R20 come from a review of the plan as changed for
+two taps, the carry-save datapath and the exact lock, reset and
+configuration edges. The fix column says what the design does now, as
+defined in "GAYAL-DPC interface" and "GAYAL-DPC specification", and says so
+where a row needed no change or its fix is not built. "Planned" marks a test
+or run that does not exist yet. Every bench run named here passes on the
+full RTL at ``TAPS`` = 2.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +152,89 @@ bench run named here passes on the full RTL at ``TAPS`` = 2.
      - ``+test=parity``: tables loaded while muted over unknown contents,
        unmute with no flag, then address bit 15 sets it and CLEAR clears
        it.
+   * - R14
+     - Serious
+     - The south status outputs have 520 ps outside. If the status registers
+       see the full 350 ps insertion, the 393.2 ps left inside the period
+       shrinks to 43 ps, and the outputs miss.
+     - No change. The port budgets count from the mean clock arrival at the
+       port registers, so the insertion cancels. What is left is the spread
+       of the port registers about their mean, which the clock tree must
+       hold and the sign-off clock check bounds (5% of the period or 30 ps on
+       ASAP7). The specification now lists every port budget counted this
+       way.
+     - Planned: full sign-off timing after the clock tree.
+   * - R15
+     - Serious
+     - The interface gave the edge at which lock falls only for an
+       underflow. Overflow, a misplaced marker, a pointer jump, a lane reset
+       and a missing lane had none, nor did two lanes faulting together or
+       ``stat_locked`` in a core reset.
+     - The interface gives every edge once, in a table, from the read edge
+       of the word concerned or from the reset edges. Every lane whose fault
+       drops lock at the same edge gets its bit. ``stat_locked`` falls at the
+       third edge of a core reset.
+     - Bounds only. Lock must fall within 12 edges of the read of the faulty
+       word or of the reset, each fault bit must be set within such
+       a window and never without a cause, the faulty word and the word
+       before it must not reach the port, and after a core reset lock must
+       fall and the flags clear within bounds. ``+test=skew`` resets all four
+       lanes at once while locked and requires all four bits. Planned:
+       exact-edge checks.
+   * - R16
+     - Minor
+     - The interface said that a relock with more than 4 words of skew
+       overflows and is dropped, while the specification promised nothing
+       above 4 words and allowed the block to lock and run.
+     - The interface now uses the specification's rule. Above 4 words the
+       block may lock and run, lock and drop with an overflow, or stay
+       unlocked. From 6.25 words it stays unlocked with no lane fault.
+     - None yet.
+   * - R17
+     - Minor
+     - 4 words of static skew, then lane 3 wanders a word early and lane 0 a
+       word late. At the next relock the lanes are 6 words apart, so the
+       window turns the attempts away, and one that passes reads lane 3 at
+       33 cycles or more against the overwrite at 32. No 8-word buffer holds
+       this case.
+     - None, a deviation. The specification reads the requirement as at most
+       4 words of skew at every lock and one word of wander after it, which
+       the buffer covers exactly, and the interface makes it the host's
+       rule. A fault bit for a lane left outside the window after repeated
+       rejected attempts is not built (open).
+     - None yet.
+   * - R18
+     - Minor
+     - A lane side that takes its reset late from a write count of 15 moves
+       the Gray pointer from 1000 to 0000, one bit, and the core reads a
+       stale word as new. A count of 14 sampled mid-change does the same.
+       The pointer compare sees a normal step.
+     - No design change. Only a lane reset that breaks the host's rule
+       causes it. The interface states the blind spot and its outcomes. The
+       marker check finds a shifted lane at its next marker position, and
+       when the lost and stale words are equal in number nothing finds the
+       stale word unless its marker bit is out of place. Passing the lane
+       side's applied reset to the core through its own synchronizer is not
+       built (open).
+     - None yet. ``+test=slip`` covers the marker check on a lane shifted by
+       one word.
+   * - R19
+     - Minor
+     - No minimum width was given for ``rst_core_n``, so a low pulse of 0.4
+       core cycles may never be sampled.
+     - The interface requires ``rst_core_n`` low across at least two rising
+       edges of ``core_clk`` with the clock running. A shorter pulse may be
+       ignored or taken.
+     - None yet. The bench holds the reset for 5 and 9 cycles.
+   * - R20
+     - Minor
+     - "Read while locked" was unclear at the lock edges, for frame 0 at lock
+       and for a TABLE frame whose last word is read as lock falls.
+     - The interface defines it by the rule in the RTL. A word counts when
+       lock is high after the edge that takes it, so frame 0 is received. A
+       frame whose last word is taken at the edge where lock falls is
+       discarded without an error, and one taken an edge earlier counts and
+       is carried out, even when that last word is the faulty one.
+     - Planned: a packet in frame 0 at lock and frames cut on and just after
+       their last word. The bench injects no fault within 64 cycles after
+       a packet.

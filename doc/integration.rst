@@ -85,18 +85,18 @@ between the earliest and the latest lane at lock, and at most one word of
 wander either way afterwards. Only lane 0's configuration bit is used, and an
 idle configuration bit must be all zeros.
 
-Note that a lane pair at close to 4 words of skew with close to a full word
-of wander can lose lock on a legal case, with a lane fault reported, until
-the overflow check moves as the specification proposes (section "Depth
-budget"). The block relocks by itself.
+A lock taken with more than 4 words of skew is not promised to hold. The
+block may run, drop lock with a lane fault and relock, or stay unlocked
+(specification, section "Lock").
 
 Resets and power-up
 -------------------
 
 The resets are active low and may be asserted at any time. Each is
 synchronized on its own clock, and each lane reset also on ``core_clk``, so
-the core sees a lane reset even with the lane clock stopped. A reset should
-last at least two edges of every clock that synchronizes it.
+the core sees a lane reset even with the lane clock stopped. ``rst_core_n``
+must stay low across at least two rising ``core_clk`` edges, and a lane reset
+across at least three rising edges of its running lane clock.
 
 At power-up the chip must:
 

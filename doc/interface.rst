@@ -121,6 +121,12 @@ such round, lane 0's first. We number the words of this stream ``s`` = 0, 1,
 takes stream word ``s`` at core edge ``G(s) = G(0) + s``. There are no
 bubbles while lock holds.
 
+A word counts as read while locked when lock is high after the edge at which
+the gearbox register takes it. Word 0 counts, because lock rises at ``G(0)``.
+A word taken at the edge at which lock falls does not count. Note that a
+fault is found after the read of the word concerned, so the faulty word
+itself still counts (section "Lock").
+
 Samples are numbered ``n = 24*s + k`` for slot ``k`` of word ``s``. Sample
 ``n`` has the symbol ``sym(n)`` and drives DAC phase ``p(n) = n mod 4``, which
 equals ``k mod 4``.
@@ -195,8 +201,20 @@ packet bit ``63 - i``, so the packet is sent most significant bit first.
 A frame of 64 zero bits is the idle pattern and is ignored without an error.
 Any other frame whose CRC does not match is discarded and sets
 ``stat_crc_err``. A frame counts only if all 64 of its words were read while
-lock held. A frame cut by a loss of lock or by a core reset is discarded
-without an error.
+locked. Frame 0, which starts with lane 0's marker word at ``G(0)``, is
+received like any other. A frame is cut, and discarded without an error,
+when lock falls at or before the edge ``G(e)`` that takes its last word, or
+when a core reset stops it (section "Resets").
+
+If lock falls at ``G(e) + 1`` or later, the frame counts and its command is
+carried out. This holds even when the fault that drops lock was found on
+lane 0's word ``e`` itself, because an underflow or a misplaced marker on
+that word drops lock at ``G(e) + 2``. The packet then rests on its CRC alone.
+A stale last bit is a single-bit error, which the CRC always finds, so the
+frame sets ``stat_crc_err`` unless the stale bit happens to be right. A slip
+of lane 0 inside a frame is found only at frame position 63 or at position 0
+of the next frame, so the shifted frame reaches the CRC check too, and CRC-8
+misses a small share of such patterns.
 
 As an example, the all-zero NOP command with address 0 and data 0 has the
 CRC 0x44 (computed bit by bit over the 56 zero bits from 0xFF), so the frame
@@ -372,41 +390,81 @@ marker word, ``G(0) = R``. The specification's section on the buffer depth
 budget shows how this margin and the checks below cover 4 words of skew plus
 one word of wander either way.
 
-While locked, lock is lost, ``stat_locked`` falls, the port mutes and
-``stat_lane_fault[N]`` is set, when lane ``N`` does one of the following:
+While locked, each lane is watched for the faults in the table below. Any of
+them drops lock. Here ``r`` is the edge at which the gearbox register takes
+the lane word concerned (``G(s)`` for stream word ``s``), and ``L`` is the
+edge at which lock falls.
 
-* the word to be read has not yet been shown written by the synchronized
-  pointer (underflow);
-* two cycles after the read, the synchronized pointer shows the word that
-  overwrites it, eight words later, as written (overflow);
-* its marker bit is set in any word other than the first of each 64, or is
-  clear in that first word (a slipped lane);
-* its reset is asserted;
-* its synchronized write pointer moves by anything other than one word.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Fault of lane ``N``
+     - Seen when
+     - Lock falls at ``L``
+   * - Underflow
+     - The synchronized pointer held after ``r`` does not yet show the word
+       as written.
+     - ``r + 2``
+   * - Overflow
+     - The synchronized pointer shows the word that overwrites it, eight
+       words later, as written from an edge ``v`` no later than ``r + 2``.
+     - ``v + 2``
+   * - Misplaced marker
+     - The word's marker bit is set at a frame position other than 0, or
+       clear at position 0.
+     - ``r + 2``
+   * - Pointer jump
+     - The synchronized pointer held after an edge ``v`` has moved from the
+       one held after ``v - 1`` by anything other than one word.
+     - ``v + 1``
+   * - Lane reset
+     - The core's synchronizer samples ``lane_rst_nN`` low, first at edge
+       ``a``.
+     - ``a + 2``
+
+A lane that drifts past its budget reaches the overflow limit first with
+``v = r + 2``, so lock falls at ``r + 4``. ``stat_locked`` falls and
+``stat_lane_fault[N]`` is set at ``L + 1``. ``stat_muted`` rises at
+``L + 2``, and the port shows ``8'h80`` from ``L + 2``. That is before any word whose codes
+depend on the faulty word (its own or a neighbour's) reaches it. A new search
+starts at once.
+
+Every lane whose fault gives the same edge ``L`` gets its bit, so two lanes
+that fault together are both flagged. A fault that would drop lock at a later
+edge sets no bit, because lock has already fallen. As an example, if lane 1
+underflows on the word taken at ``r`` and lane 2's reset is first sampled at
+``a = r``, both bits are set at ``r + 3``.
 
 A slipped lane is found at its next marker position, so up to 63 of its words
 after the slip can reach the port before lock falls. Nothing in a lane word
 shows a slip earlier.
 
-The port is muted before any word whose codes depend on the faulty word
-(its own or a neighbour's) reaches it. A new search then starts at once. A
-lock attempt in which not all four lanes show a marker within 24 cycles of the
-first is dropped without a fault, and the search starts again at the next
+A lock attempt in which not all four lanes show a marker within 24 cycles of
+the first is dropped without a fault, and the search starts again at the next
 marker. A lane that shows no marker for 288 core cycles of search (a frame
-plus the skew) sets its fault bit.
+plus the skew) sets its fault bit, at the edge given in section "Status
+outputs".
 
 The host must keep the four lanes within 4 words of each other whenever the
-block locks, after power-up or after any loss of lock, and each lane within
-one word of its position at the last lock while locked. The 8-word buffers
-cover exactly this, and a relock with more skew than 4 words overflows and
-is dropped again.
+block locks, after power-up, after a reset or after any loss of lock, and
+each lane within one word of its position at that lock while it lasts. The
+8-word buffers cover exactly this. With more than 4 words between the lanes
+at a lock nothing is promised, and the block may lock and run, lock and then
+drop with an overflow, or stay unlocked. From 6.25 words on the window turns
+away every attempt, so the block stays unlocked with no lane fault. Note that
+4 words of skew at one lock followed by a word of wander each way leaves the
+lanes 6 words apart at the next lock, which is outside this rule ("GAYAL-DPC
+specification", section "Lock").
 
 Resets
 ------
 
 Each reset acts on its own domain and is applied synchronously after a
 two-stage synchronizer. No port accepts a transfer while the logic behind it
-is in reset.
+is in reset. Edges are counted from the first rising edge that samples a
+reset at its new level. A change that falls inside the synchronizer's
+aperture may be sampled at that edge or the next.
 
 .. list-table::
    :header-rows: 1
@@ -419,13 +477,16 @@ is in reset.
        registers return to their defaults, the status flags clear and
        ``stat_muted`` is high. Every slot clock runs while the reset lasts,
        so gated registers reset too. Table contents and the lane write sides
-       are untouched. The reset acts from the second rising edge of
-       ``core_clk`` after ``rst_core_n`` falls: registers take their reset
-       values at the third edge, and the port shows ``8'h80`` from the
-       fourth. A TABLE write lands if its edge ``G(e) + 5`` comes no later
-       than the second edge, and is lost otherwise. The core leaves reset at
-       the second rising edge after ``rst_core_n`` rises, and then searches
-       for lock.
+       are untouched. ``rst_core_n`` must be held low across at least two
+       rising edges of ``core_clk`` with the clock running. A shorter pulse
+       may be ignored or taken. The reset acts from the second rising edge
+       of ``core_clk`` after ``rst_core_n`` falls. Every core register takes
+       its reset value at the third edge, so lock and ``stat_locked`` fall
+       and ``stat_muted`` rises there, with no lane fault bit. The port shows
+       ``8'h80`` from the fourth edge. A TABLE write lands if its edge
+       ``G(e) + 5`` comes no later than the second edge, and is lost
+       otherwise. The core leaves reset at the second rising edge after
+       ``rst_core_n`` rises, and then searches for lock.
    * - ``lane_rst_nN``
      - Stops the writes of lane ``N`` and clears its write pointer. The
        lane's reset is also synchronized on ``core_clk``, so the core sees it
@@ -436,17 +497,28 @@ is in reset.
        word, and then searches for lock. The reset must be held for at least
        three rising edges of ``lane_clkN`` with the clock running. The first
        lane word written is then the one sampled at the third rising edge of
-       ``lane_clkN`` after ``lane_rst_nN`` rises. A shorter pulse, or one
-       during which the clock stops, may reset the lane side late, when the
-       clock runs again. The pointer then jumps, which drops lock if held
-       and restarts the 32 cycles.
+       ``lane_clkN`` after ``lane_rst_nN`` rises.
 
 Lane data presented while its lane is in reset is dropped. The ``mute`` pin is
 sampled from the first edge after the core leaves reset.
 
+A lane reset that breaks the rule above, because it is shorter or the lane
+clock stops during it, may reset the lane side late, when the clock runs
+again, after the core's 32 cycles or without the core seeing the reset at
+all. The cleared pointer then usually shows as a jump, which drops lock if
+held and restarts the 32 cycles. From a write count of 0 the clear changes
+nothing, and from 15 (Gray 1000 to 0000), or from 14 sampled in the middle
+of its change, it looks like normal one-word steps. The core then reads up to
+two stale buffer entries as new words, while the lane loses the words
+presented during its reset. When these two counts differ, the lane's later
+words are shifted, and the marker check finds this at the lane's next marker
+position, at most 63 of its words later. When they are equal, the lane stays
+aligned, and a stale word is flagged only if its marker bit is out of
+place. Nothing else in the block detects this case.
+
 A stopped lane clock, with or without its reset, looks like an underflow to
-the core. Lock falls two core cycles after the read of the first word that was
-never written, and that word never reaches the port with corrected codes.
+the core (section "Lock"), and the first word that was never written never
+reaches the port with corrected codes.
 
 Status outputs
 --------------
@@ -467,9 +539,12 @@ CLEAR packet or a core reset.
    * - Flag
      - Set at
    * - ``stat_lane_fault[N]``
-     - The edge after lock falls for a fault of lane ``N``, or the second
-       edge after the 288th cycle that the search has waited for its
-       marker.
+     - ``L + 1`` for a fault of lane ``N`` that drops lock at ``L`` (section
+       "Lock"). For a lane that shows no marker, ``k + 289``, where ``k`` is
+       the last edge that ended a cycle in which the block was locked or in
+       core reset, the lane was in reset or in its 32 cycles, or the search
+       saw a marker word of the lane. The bit is set again every 288 cycles
+       while no marker shows.
    * - ``stat_crc_err``
      - Edge ``G(e) + 3`` for a frame that ends at word ``e``.
    * - ``stat_parity_err``

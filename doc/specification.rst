@@ -168,6 +168,62 @@ to E9 the trial synthesis in the next section replaces them.
      - 279 ps left
      - Wire only
 
+Each port has a budget outside the block and one inside. Both count from the
+mean clock arrival at the block's port registers, as the constraints set
+them, and not from the clock pin. The insertion from the pin to those
+registers therefore cancels, whatever it comes to, and only the spread of the
+port registers about their mean comes off a budget. The clock tree must keep that spread small, and the sign-off
+clock check bounds it (5% of the period or 30 ps on ASAP7). Counted from the
+pin instead, the status outputs would keep 393.2 ps less a full insertion of
+350 ps, or 43 ps, which is less than one flop's clock to output. Each inside
+budget is the period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 12 12 12 24
+
+   * - Port
+     - Clock
+     - Period, ps
+     - Outside, ps
+     - Uncertainty, ps
+     - Inside, ps
+   * - ``lane_dataN``
+     - ``lane_clkN``
+     - 3764.7
+     - 1500
+     - 113
+     - 2151.7 to the buffer flops
+   * - ``dac_code``, ``dac_frame``
+     - ``core_clk``
+     - 941.2
+     - 425
+     - 28
+     - 488.2 from the port registers
+   * - ``mute``
+     - ``core_clk``
+     - 941.2
+     - 520
+     - 28
+     - 393.2 to the mute register
+   * - ``stat_*``
+     - ``core_clk``
+     - 941.2
+     - 520
+     - 28
+     - 393.2 from the status registers
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 941.2
+     - 188.2 (20%)
+     - 28
+     - 724.9
+
+The resets have no outside budget and are bounded to 850 ps from the pin to
+the first synchronizer stage. In shift mode every port has 20% of its
+clock's 10 ns period outside (2000 ps) and 113 ps of uncertainty, which
+leaves 7887 ps inside, and each scan port is timed on its own chain's clock.
+
 Multiply and sum stages
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -550,6 +606,16 @@ still hold a lane reset for at least three lane clock edges with the clock
 running. Only then is the lane side certain to take the reset, and the first
 word written after it is the one that the interface names.
 
+The compare has a blind spot. Cleared from a write count of 15 (Gray 1000 to
+0000), or from 14 caught in the middle of its change, the pointer makes
+normal one-word steps, and from 0 it does not move at all. The core then
+takes stale entries as new words, and only the marker check can find the
+result, at the lane's next marker position if the lane has ended up shifted.
+The interface, section "Resets", lists the cases. Only a lane reset that
+breaks the host's rule can cause this. Passing the reset as applied on the
+lane side back to the core through its own synchronizer would close the
+blind spot, and it is not built.
+
 No port takes a transfer while the logic behind it is in reset. Lane data
 presented during its lane's reset is dropped, the ``mute`` pin is sampled from
 the first edge after the core leaves reset, and a configuration frame cut by
@@ -605,12 +671,27 @@ from a lane's pins to the port repeats too, except when a pointer change
 lands inside the first synchronizer stage's aperture, where it can differ by
 one core cycle.
 
-A relock sees the skew that the lanes have at that moment. After a word of
-legal wander each way, that can be 6 words, which the 8-word buffer cannot
-hold together with the wander and the synchronizer's age. We do not size the
-buffer for it. Instead the host must keep the lanes within 4 words of each
-other at every lock, and each lane within one word of its position at the
-last lock while locked. The depth budget below covers exactly this.
+We read the skew and wander requirement as two limits. The earliest and the
+latest lane are at most 4 words apart at any time a lock is taken, after
+power-up, after a reset or after any loss of lock. While the lock lasts, each
+lane stays within one word either way of its position at that lock. The
+depth budget below covers exactly this, and the interface states it as the
+host's rule.
+
+A relock sees the skew that the lanes have at that moment, so a host that
+reads the requirement as a fixed skew of 4 words plus a word of wander at any
+time breaks this rule. As an example, lane 3 is the earliest lane and lane 0
+is 4 words later at the first lock. Lane 3 then wanders one word early and
+lane 0 one word late, and some fault drops lock. The lanes are now 6 words
+apart, and their markers become visible 24 cycles apart, give or take one.
+The window turns away most attempts. One that passes reads lane 3's words
+at an age of at least ``6 + 24 + 3 = 33`` cycles (section "Depth budget"),
+past their overwrite at 32, so the overflow check drops lock again at once.
+The block stays unlocked, or relocks and drops again with lane 3 flagged,
+until the host brings the lanes back within 4 words. No 8-word buffer could
+hold this case, so we take it as a deviation from the looser reading. A
+fault bit for a lane that stays outside the window after repeated rejected
+attempts would tell the host why, and it is not built.
 
 Depth budget
 ~~~~~~~~~~~~
