@@ -15,6 +15,7 @@ module gayal_dpc_tb;
   localparam int FLAG_LAG = 4;
   localparam int MUTE_BOUND = 8;
   localparam int LANE_HOLD = 32;
+  localparam int MISSING_CYCLES = 288;
 
   // Word 1 or word 2 may be the first shown after a lock, as the lock term of muted can clear
   // before or after the edge that reads word 0. It must be the same after every lock.
@@ -117,6 +118,10 @@ module gayal_dpc_tb;
     return low + int'(random_next() % (high - low + 1));
   endfunction
 
+  function automatic int random_sign();
+    return (random_next() % 2 == 0) ? 1 : -1;
+  endfunction
+
   // core clock
 
   longint cycle = -1;
@@ -162,6 +167,9 @@ module gayal_dpc_tb;
   longint lane_edge[LANES] = '{-1, -1, -1, -1};
   int edges_since_release[LANES] = '{0, 0, 0, 0};
 
+  // words written since the lane side last left reset, which is the buffer's write count
+  longint written_run[LANES] = '{0, 0, 0, 0};
+
   // Words sampled by real rising edges are counted per lane, so a stopped clock shifts the
   // position of every later word, as it does in the lane buffer.
   longint lane_sample[LANES] = '{0, 0, 0, 0};
@@ -174,6 +182,10 @@ module gayal_dpc_tb;
   logic [47:0] symbol_override[longint];
   longint host_count = 0;
   int alphabet[$] = '{0, 1, 2, 3};
+
+  // host words of a lane whose marker bit is withheld, first and last index
+  longint hidden_from[LANES] = '{-1, -1, -1, -1};
+  longint hidden_until[LANES] = '{-2, -2, -2, -2};
 
   logic [63:0] frame_packets[longint];
   longint next_packet_frame = 0;
@@ -196,7 +208,7 @@ module gayal_dpc_tb;
         word[2*k+:2] = 2'(alphabet[random_next() % alphabet.size()]);
       end
       if (symbol_override.exists(lane_key(index, n))) word[47:0] = symbol_override[lane_key(index, n)];
-      word[48] = (index % FRAME_WORDS) == 0;
+      word[48] = (index % FRAME_WORDS) == 0 && !(index >= hidden_from[n] && index <= hidden_until[n]);
       if (n == 0) begin
         if (frame_packets.exists(index / FRAME_WORDS)) begin
           word[49] = frame_packets[index/FRAME_WORDS][63-(index%FRAME_WORDS)];
@@ -234,6 +246,7 @@ module gayal_dpc_tb;
           if (!lane_rst_n[lane]) edges_since_release[lane] = 0;
           else if (edges_since_release[lane] < 3) edges_since_release[lane]++;
           written = lane_rst_n[lane] && edges_since_release[lane] >= 3;
+          written_run[lane] = written ? written_run[lane] + 1 : 0;
           sample = lane_sample[lane];
           sample_time[lane_key(sample, lane)] = edge_time;
           sample_host[lane_key(sample, lane)] = driven_host[lane];
@@ -326,6 +339,12 @@ module gayal_dpc_tb;
   longint lock_drop_deadline = NEVER;
   longint lock_hold_until = -1;
   bit lock_forbidden = 0;
+  longint lock_barred_until = -1;
+  string lock_barred_reason = "";
+  longint core_release_edge = 0;
+
+  // Lanes are skewed past the 4-word budget, so a lock may drop again with a fault on any lane.
+  bit beyond_budget = 0;
   longint last_packet_cycle = -1000;
   longint first_word_after_lock = -1;
 
@@ -433,6 +452,7 @@ module gayal_dpc_tb;
     lock_ps = core_time(port_edge);
     if (port_edge < lock_hold_until) fail($sformatf("stat_locked rose while a lane reset was held (until edge %0d)", lock_hold_until));
     if (lock_forbidden) fail("stat_locked rose while a lane clock was stopped");
+    if (port_edge < lock_barred_until) fail($sformatf("stat_locked rose at edge %0d, %s", port_edge, lock_barred_reason));
     marker_edge = -1;
     for (longint q = lane_sample[0] - 1; q >= 0 && q > lane_sample[0] - 400; q--) begin
       if (sample_time[lane_key(q, 0)] < lock_ps && model.lane_word(0, q, word) && word[48]) begin
@@ -463,6 +483,13 @@ module gayal_dpc_tb;
     mute_deadline = NEVER;
     lock_drop_deadline = NEVER;
     search_ends(port_edge);
+    if (beyond_budget) begin
+      loss_expected = 1;
+      lenient_cycle = port_edge;
+      fault_episode = episodes;
+      config_live = 0;
+      for (int n = 0; n < LANES; n++) flag_cause(n, port_edge, NEVER);
+    end
   endfunction
 
   function automatic void end_episode(longint port_edge);
@@ -778,6 +805,7 @@ module gayal_dpc_tb;
     cycles(40);
     after_edge();
     rst_core_n = 1;
+    core_release_edge = cycle;
     core_held = 0;
     search_starts(cycle + 1);
   endtask
@@ -796,6 +824,7 @@ module gayal_dpc_tb;
     cycles(hold);
     after_edge();
     rst_core_n = 1;
+    core_release_edge = cycle;
     core_held = 0;
     search_starts(cycle + 1);
     lock_hold_until = cycle + 2;
@@ -977,7 +1006,7 @@ module gayal_dpc_tb;
     longint window_end;
     longint first_impulse;
     logic [47:0] impulse;
-    watchdog_cycles = 85000;
+    watchdog_cycles = 100000;
     random_lanes();
     set_alphabet('{0, 1, 2, 3});
     power_up();
@@ -1014,6 +1043,30 @@ module gayal_dpc_tb;
     note("slot 23 impulses checked");
     set_alphabet('{0, 1, 2, 3});
     cycles(200);
+
+    // Table and coefficient writes must leave the levels alone, and a level write must reach
+    // its own phase only.
+    note("coefficients of both signs, then writes around the levels");
+    for (int p = 0; p < 4; p++) begin
+      send(COMMAND_COEF, 16'(4 * p + 0), 32'(random_sign() * random_range(8, 60)) & 32'h3FF);
+      send(COMMAND_COEF, 16'(4 * p + 1), 32'(random_sign() * random_range(100, 180)) & 32'h3FF);
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int v = 0; v < 4; v++) begin
+        send(COMMAND_LEVEL, 16'(4 * p + v), 32'(default_level(v) + random_range(-120, 120)) & 32'hFFF);
+      end
+    end
+    for (int v = 0; v < 4; v++) begin
+      send(COMMAND_TABLE, {6'h00, 2'(3 - v), 6'(random_range(0, 63)), 2'(v)}, random_entry(600, 300));
+    end
+    send(COMMAND_MUTE, 16'h001F, 32'h0000_0F10);
+    send(COMMAND_CLEAR, 16'h001F, 32'h0000_0F11);
+    send(COMMAND_COEF, 16'h0012, 32'h0000_0F12);
+    send(COMMAND_NOP, 16'h001F, 32'h0000_0F13);
+
+    // Samples just below a rounding step, which expose a wrong carry in the low bits of the
+    // final add, are rare, so the stream runs on for a while with these settings.
+    cycles(6000);
   endtask
 
   // skew 0 and skew of exactly 4 words, each with a word of wander both ways on the
@@ -1033,7 +1086,8 @@ module gayal_dpc_tb;
     cycles(128);
   endtask
 
-  task automatic relane(real phase[LANES], int delay[LANES]);
+  // every lane stopped and reset, then restarted with new phases and data delays
+  task automatic relane_start(real phase[LANES], int delay[LANES]);
     guard_packets();
     after_edge();
     for (int n = 0; n < LANES; n++) begin
@@ -1058,6 +1112,10 @@ module gayal_dpc_tb;
     after_edge();
     lane_rst_n = 4'hF;
     lock_hold_until = cycle + 2 + LANE_HOLD;
+  endtask
+
+  task automatic relane(real phase[LANES], int delay[LANES]);
+    relane_start(phase, delay);
     wait_lock(1200);
     wait_codes(200);
   endtask
@@ -1111,6 +1169,90 @@ module gayal_dpc_tb;
     note("lane 1 wanders late past the budget");
     wander_past_budget(1, 4.0, spread, four);
     cycles(100);
+
+    note("5.5 words of skew, lane 0 earliest");
+    window_trial('{0, 2, 4, 5}, 3, 1);
+    note("5.5 words of skew, lane 3 earliest");
+    window_trial('{5, 3, 1, 0}, 0, 1);
+    note("6.5 words of skew");
+    window_trial('{0, 2, 4, 6}, 3, 0);
+    window_trial('{6, 4, 2, 0}, 0, 0);
+  endtask
+
+  // marker search
+
+  // words not generated yet carry no marker bit on these lanes
+  function automatic void hide_markers(logic [3:0] lanes);
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n]) begin
+        hidden_from[n] = host_count;
+        hidden_until[n] = NEVER;
+      end
+    end
+  endfunction
+
+  function automatic void reveal_markers();
+    for (int n = 0; n < LANES; n++) begin
+      if (hidden_until[n] >= host_count) hidden_until[n] = host_count - 1;
+    end
+  endfunction
+
+  // The search starts at the edge where the core leaves reset, the second after rst_core_n
+  // rises. A lane that shows no marker is flagged by the edge after its 288th cycle of search,
+  // and stat_lane_fault follows one edge later. Lanes that show markers are never flagged.
+  task automatic expect_missing(logic [3:0] lanes);
+    longint flagged;
+    flagged = core_release_edge + 2 + MISSING_CYCLES + 1;
+    search_ends(cycle);
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n]) flag_cause(n, flagged, flagged);
+    end
+    while (cycle < flagged + 2 * FLAG_LAG) @(posedge core_clk);
+    if (stat_locked !== 1'b0) fail("stat_locked high while lanes show no marker");
+  endtask
+
+  // a lane phase that puts the lane edges half a core cycle from the core edges
+  function automatic real mid_cycle_phase();
+    real offset;
+    offset = real'(LANE_ORIGIN_PS - CORE_ORIGIN_PS);
+    return period_ps / 2.0 + period_ps * $ceil(offset / period_ps) - offset;
+  endfunction
+
+  // Skew of a whole number of words plus half a word on the latest lane, with every lane edge
+  // in the middle of a core cycle, so that the markers become visible exactly that far apart.
+  task automatic window_trial(int words[LANES], int half_lane, bit passes);
+    real phase[LANES];
+    int lock_count;
+    longint limit;
+    for (int n = 0; n < LANES; n++) phase[n] = mid_cycle_phase() + (n == half_lane ? 2.0 * period_ps : 0.0);
+    beyond_budget = 1;
+    relane_start(phase, words);
+    if (passes) begin
+      lock_count = episodes;
+      limit = cycle + 6 * 4 * FRAME_WORDS;
+      while (episodes == lock_count && cycle < limit) @(posedge core_clk);
+      if (episodes == lock_count) fail("no lock within 6 frames although the skew is within the lock window");
+      cycles(4 * FRAME_WORDS);
+    end else begin
+      lock_barred_until = NEVER;
+      lock_barred_reason = "although the skew is beyond the lock window";
+      cycles(40);
+      core_reset(4);
+      search_ends(cycle);
+      cycles(3 * 4 * FRAME_WORDS + 40);
+      lock_barred_until = -1;
+    end
+    beyond_budget = 0;
+  endtask
+
+  // core reset with some lanes showing no marker, then lock again once they do
+  task automatic missing_markers(logic [3:0] lanes);
+    while (host_count % FRAME_WORDS < 8 || host_count % FRAME_WORDS > 40) @(posedge core_clk);
+    hide_markers(lanes);
+    core_reset(4);
+    expect_missing(lanes);
+    reveal_markers();
+    wait_lock(1200);
   endtask
 
   task automatic test_resets();
@@ -1156,10 +1298,17 @@ module gayal_dpc_tb;
     wait_codes(200);
     expect_same_latency("relock after core reset while muted");
     cycles(200);
+
+    note("lanes 2 and 3 show no marker");
+    missing_markers(4'b1100);
+    note("lanes 0 and 1 show no marker");
+    missing_markers(4'b0011);
   endtask
 
   task automatic test_lane_stop();
-    watchdog_cycles = 16000;
+    int late_order[4];
+    watchdog_cycles = 20000;
+    late_order = '{1, 3, 0, 2};
     random_lanes();
     bring_up('{0, 3});
     expect_same_latency("first lock");
@@ -1209,6 +1358,15 @@ module gayal_dpc_tb;
     send(COMMAND_CLEAR, 0, 0);
     cycles(40);
     expect_faults(4'h0, "after CLEAR");
+    cycles(40);
+
+    foreach (late_order[i]) begin
+      note($sformatf("lane %0d takes a short reset late", late_order[i]));
+      late_lane_reset(late_order[i]);
+      expect_same_latency($sformatf("relock after the late reset of lane %0d", late_order[i]));
+      cycles(100);
+    end
+    expect_faults(4'b1111, "after late lane resets");
   endtask
 
   task automatic lane_reset_then_stop(int lane);
@@ -1230,10 +1388,54 @@ module gayal_dpc_tb;
     start_lane(lane);
   endtask
 
+  // A reset pulse across a single lane edge, with the clock stopped right after that edge,
+  // reaches the lane side only when the clock runs again, long after the core's 32 cycles.
+  // The write pointer then jumps back to zero. The clock restarts so that the lane's marker is
+  // the fourth word after the restart, which is inside the 32 cycles that follow the jump, so
+  // no lock may form before the lane's next marker.
+  task automatic late_lane_reset(int lane);
+    longint position;
+    longint written;
+    guard_packets();
+
+    // The pulse edge falls mid-frame. Two words on, the write count must be neither 15 nor 0,
+    // or its return to 0 would look like one step or like no change.
+    forever begin
+      wait_lane_edge(lane);
+      position = (lane_edge[lane] + 1 - lane_delay[lane]) % FRAME_WORDS;
+      written = written_run[lane] % 16;
+      if (position >= 12 && position <= 40 && written != 13 && written != 14) break;
+    end
+    clear_of_core_edge();
+    lane_rst_n[lane] = 0;
+    if (episode_live) flag_cause(lane, cycle + 1, cycle + 1 + FLAG_BOUND);
+    time_fault(cycle + 1);
+    lock_hold_until = NEVER;
+    wait_lane_edge(lane);
+    #(PIN_DELAY_PS);
+    lane_running[lane] = 0;
+    lock_forbidden = 1;
+    cycles(4);
+    clear_of_core_edge();
+    lane_rst_n[lane] = 1;
+    lock_hold_until = cycle + 2 + LANE_HOLD;
+
+    while ((lane_edge[lane] + 5 - lane_delay[lane]) % FRAME_WORDS != 0) wait_lane_edge(lane);
+    wait_lane_edge(lane);
+    #(PIN_DELAY_PS);
+    lane_running[lane] = 1;
+    lock_forbidden = 0;
+    lock_barred_until = cycle + 4 * (FRAME_WORDS + 4) - 8;
+    lock_barred_reason = $sformatf("before the next marker of lane %0d after its pointer jumped", lane);
+    wait_lock(1200);
+    wait_codes(200);
+    lock_barred_until = -1;
+  endtask
+
   task automatic test_config();
     logic [63:0] packet;
     longint frame;
-    watchdog_cycles = 24000;
+    watchdog_cycles = 28000;
     random_lanes();
     bring_up('{0, 3});
 
@@ -1264,6 +1466,14 @@ module gayal_dpc_tb;
     send(COMMAND_LEVEL, 16'hFFE3, 32'hFFFF_F100);
     send(COMMAND_TABLE, 16'h7C0F, 32'hFF01_0F20);
     send(COMMAND_CLEAR, 0, 0);
+
+    // A frame with any one CRC bit wrong must neither mute the port nor escape the flag.
+    note("MUTE frames with one CRC bit wrong");
+    packet = make_packet(COMMAND_MUTE, 16'h0000, 1);
+    for (int crc_bit = 0; crc_bit < 8; crc_bit++) begin
+      send_raw(packet ^ (64'h1 << crc_bit));
+      send(COMMAND_CLEAR, 0, 0);
+    end
 
     note("idle frames");
     cycles(16 * 4 * FRAME_WORDS);
