@@ -179,8 +179,9 @@ full RTL at ``TAPS`` = 2.
        a window and never without a cause, the faulty word and the word
        before it must not reach the port, and after a core reset lock must
        fall and the flags clear within bounds. ``+test=skew`` resets all four
-       lanes at once while locked and requires all four bits. Planned:
-       exact-edge checks.
+       lanes at once while locked and requires all four bits.
+       ``+test=resets`` checks the missing-lane fault at its exact edge.
+       Planned: exact-edge checks for the other causes.
    * - R16
      - Minor
      - The interface said that a relock with more than 4 words of skew
@@ -189,7 +190,8 @@ full RTL at ``TAPS`` = 2.
      - The interface now uses the specification's rule. Above 4 words the
        block may lock and run, lock and drop with an overflow, or stay
        unlocked. From 6.25 words it stays unlocked with no lane fault.
-     - None yet.
+     - ``+test=skew``: 5.5 words of skew each way must lock, and 6.5 words
+       each way must stay unlocked with no fault bit for three frames.
    * - R17
      - Minor
      - 4 words of static skew, then lane 3 wanders a word early and lane 0 a
@@ -216,8 +218,12 @@ full RTL at ``TAPS`` = 2.
        stale word unless its marker bit is out of place. Passing the lane
        side's applied reset to the core through its own synchronizer is not
        built (open).
-     - None yet. ``+test=slip`` covers the marker check on a lane shifted by
-       one word.
+     - ``+test=lane_stop``: a late lane reset on each lane, with the
+       clock stopped after one edge and restarted after the hold, must keep
+       lock down until the lane's next marker and relock with the same
+       latency. It picks write counts that the compare sees as a jump, so
+       the blind spot itself is not exercised. ``+test=slip`` covers the
+       marker check on a lane shifted by one word.
    * - R19
      - Minor
      - No minimum width was given for ``rst_core_n``, so a low pulse of 0.4
