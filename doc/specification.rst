@@ -166,7 +166,7 @@ to E9 the trial synthesis in the next section replaces them.
      - Write-port register to the macro pins, captured on the falling edge:
        470.6 - 28 - 15 - 93.5 - 55 ps
      - 279 ps left
-     - Wire only
+     - Buffering of the 64 mask pins, about 230 ps placed
 
 Each port has a budget outside the block and one inside. Both count from the
 mean clock arrival at the block's port registers, as the constraints set
@@ -385,7 +385,10 @@ entry placed in both halves, a write mask that selects the half, and one
 write enable per macro by phase) load on the rising edge of the write-gated
 clock, and the macro writes on the following falling edge, half a cycle later.
 A read and a write therefore never meet on one macro edge, whatever row or
-half they touch.
+half they touch. The row and entry registers sit in the channel. The half
+select and the write enable are kept in each slot beside its macro, because
+one half-select register per channel drove 384 mask pins through five buffer
+levels and missed the half cycle in the first placed run.
 
 This is also why a read in the write cycle needs no compare and no select.
 Suppose the write-port registers load at edge ``k``. An index register that

@@ -287,7 +287,6 @@ module gayal_dpc
 
     always_ff @(posedge write_clk[c]) begin
       port.row <= channel_write[c].address[7:1];
-      port.half <= channel_write[c].address[0];
       port.entry <= channel_write[c].entry;
     end
 

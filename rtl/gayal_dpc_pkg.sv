@@ -49,7 +49,6 @@ package gayal_dpc_pkg;
   // channel write port in front of the table macros
   typedef struct packed {
     logic [6:0]  row;
-    logic        half;
     logic [31:0] entry;
   } table_port_t;
 

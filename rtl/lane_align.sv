@@ -2,7 +2,7 @@
 //
 // While searching, we follow each lane's synchronized write pointer and read the newest word every
 // time the pointer steps, looking for the marker bit. When all four lanes have shown a marker within
-// 64 cycles, the rotation starts so that lane N's marker word is read at cycle R + N, with
+// a window of 24 cycles, the rotation starts so that lane N's marker word is read at cycle R + N, with
 // R = max(t_N - N) + 5 and t_N the edge at which lane N's marker became visible. While locked, the
 // occupancy of every lane, the marker positions and the lane resets are watched, and any fault
 // drops lock, pulses lane_fault and restarts the search.

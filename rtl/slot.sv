@@ -33,8 +33,9 @@ module slot
   // half of one DAC code step, for round half up
   localparam logic [SUM_BITS-1:0] ROUNDING = 25'd2048;
 
-  // table write enable and levels
+  // table write enable, write half and levels
   logic table_write;
+  logic write_half;
   logic [3:0][11:0] level;
 
   always_ff @(posedge write_clk) begin
@@ -43,6 +44,14 @@ module slot
     end else begin
       table_write <= write_bus.table_write & write_bus.phases[PHASE];
     end
+  end
+
+  // The half select drives all 64 mask pins, and the macro takes them half a cycle later.
+  // We keep one copy per slot beside its macro, because a copy shared by the channel's six
+  // macros needed a deep buffer tree. The keep stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge write_clk) begin
+    write_half <= write_bus.address[0];
   end
 
   always_ff @(posedge write_clk) begin
@@ -73,7 +82,7 @@ module slot
     .write_enable (table_write),
     .write_row    (table_port.row),
     .write_data   ({table_port.entry, table_port.entry}),
-    .write_mask   ({{32{table_port.half}}, {32{~table_port.half}}})
+    .write_mask   ({{32{write_half}}, {32{~write_half}}})
   );
 
   // entry after half select
