@@ -1,0 +1,93 @@
+Placement runs
+==============
+
+These are the implementation runs of gayal_dpc on ASAP7 at ``TAPS`` = 2, each
+named after its number, its last stage and what it changed. Timing is at SS in
+functional mode with scan flops, clock gates, 5% derates and the
+specification's uncertainty, before the clock tree (ideal clocks), from
+``make stage-slack``. The placement target is a core_clk WNS of -47 ps or
+better, with every lane clock met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - TAPS, commit
+     - core_clk WNS
+     - core_clk TNS
+     - Worst lane clock
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+     - Cells
+     - Utilization
+   * - p1-place-taps2
+     - Detailed placement
+     - 2, 14c78f3
+     - -42.1 ps
+     - -5,326 ps
+     - +191.2 ps
+     - -10.8 ps
+     - 0
+     - not routed
+     - 8,749 um2
+     - 56,787
+     - 52.6%
+   * - p2-place-taps2-half
+     - Detailed placement
+     - 2, 43d75e4
+     - +75.7 ps
+     - 0
+     - +205.5 ps
+     - -10.3 ps
+     - 0
+     - not routed
+     - 8,966 um2
+     - 58,342
+     - 52.9%
+   * - p3-place-taps2-norout
+     - Detailed placement
+     - as p2
+     - +73.2 ps
+     - 0
+     - +164.0 ps
+     - -11.1 ps
+     - 0
+     - not routed
+     - 8,966 um2
+     - 58,327
+     - 52.9%
+   * - ci1-gp-taps2
+     - Global placement
+     - as p2
+     - +82.0 ps
+     - 0
+     - +163.5 ps
+     - -10.9 ps
+     - not measured
+     - not routed
+     - 8,964 um2
+     - 58,318
+     - 52.9%
+
+Cell area counts the standard cells with the 6,254 tap and end cells, and the
+cell count leaves those out. Utilization is over the core with the 24 macros.
+Overflow is that of a global route of the placed database on M2 to M7 at the
+platform's adjustment of 0.25. Hold is the worst at SS, with ideal clocks, and
+is repaired only after the clock tree. The SLVT share was 6.6% in every run.
+
+Runs that decided something have their own record: the cause of the only miss
+(p1-place-taps2), its fix in the RTL (p2-place-taps2-half), global placement
+without the routability mode (p3-place-taps2-norout) and the CI flow's time
+and checks (ci1-gp-taps2).
+
+``make image`` draws the placed design into placed_layout.png, here from
+p3-place-taps2-norout. Macros are light grey and cells without state dark
+grey. Flops are coloured by where they belong: the lane buffers blue, the
+alignment, configuration and status logic green, the DAC port registers red,
+and the slots of pairs A to D yellow, orange, violet and teal. Each pair's
+slots sit mostly in its own channel, and spill into the rows above and below
+the macro columns and partly into the next channel. The lane buffers sit in the
+middle of the west strip, so its north and south corners stay empty.
