@@ -55,6 +55,9 @@ model_selftest() {
 }
 step model_selftest expect_line "MODEL SELFTEST PASS" model_selftest
 
+# no control output unknown after reset, in four-state simulation
+step fourstate expect_line "FOURSTATE PASS" env CHECK_WORK="$PWD/build/test/fourstate" scripts/fourstate_sim.sh
+
 # lock, design, testbench and mutants
 step signoff_function signoff run signoff/gayal_dpc.toml --only lock,design,bench,mutants \
     --out build/signoff/function
