@@ -49,8 +49,9 @@ full RTL at ``TAPS`` = 2.
        first word whose every input was made after the gates opened. The
        gates are forced open during a core reset.
      - ``+test=mute`` (entry and exit cycle by cycle, by pin and command),
-       ``+test=resets`` (relock). Planned: four-state reset simulation with
-       ``mute`` high.
+       ``+test=resets`` (relock). ``scripts/fourstate_sim.sh`` in the test
+       suite: a four-state reset simulation with ``mute`` high and the
+       macros unknown.
    * - R4
      - Serious
      - Skew of 4 words with a word of wander each way. The read point moved
@@ -60,8 +61,9 @@ full RTL at ``TAPS`` = 2.
        (``R = max(t_N - N) + 5``). First synchronizer stage beside each
        buffer. Underflow and overflow checks drop lock.
      - ``+test=skew``: 4 words of skew, full wander both ways on the
-       earliest and the latest lane. Planned: Gray pointer delay and spread
-       report.
+       earliest and the latest lane. ``scripts/pointer_timing.tcl``
+       reports the Gray pointer delay and spread. Planned: its run on the
+       extracted layout.
    * - R5
      - Serious
      - Lane 2's clock stops with its reset asserted. The reset synchronizer
@@ -84,8 +86,10 @@ full RTL at ``TAPS`` = 2.
        clock inverted), so a read and a write never share an edge. No compare
        or select.
      - ``+test=table_rw``: same entry and other half of the row, in the
-       write cycle and the cycles around it, on all six copies. Planned:
-       half-cycle write path reported at SS.
+       write cycle and the cycles around it, on all six copies. The
+       half-cycle write path at SS is in the run records: -42.1 ps in
+       p1-place-taps2, +73.2 ps in p3-place-taps2-norout after the half
+       select moved into each slot.
    * - R7
      - Serious
      - Coefficients in the west strip fed multipliers up to 150 um away,
@@ -94,8 +98,9 @@ full RTL at ``TAPS`` = 2.
      - Levels and coefficients are copied into each slot through the write
        tree. Radix-4 Booth multiply. The spare latency cycle only if placed
        timing still misses.
-     - Planned: trial synthesis and placement, worst E6 and E8 paths at SS
-       with scan, gates, derate and uncertainty, recorded in runs/.
+     - Runs p1-place-taps2 to p3-place-taps2-norout: placed at SS with scan,
+       gates, derates and uncertainty, every stage from E1 to E9 has more
+       than 250 ps of slack before the clock tree.
    * - R8
      - Minor
      - The outline assumed 6,000 um2 of cells. Scan flops and the smallest
@@ -104,7 +109,8 @@ full RTL at ``TAPS`` = 2.
      - Start from about 208 x 130 um. The first synthesis sets the outline.
        Halos hold the read-input hold buffers, and the write inputs need
        none.
-     - Planned: floorplan run with utilization from the synthesized area.
+     - p3-place-taps2-norout: the outline from the synthesized area gives
+       52.9% utilization with the macros.
    * - R9
      - Minor
      - With 4 taps slot 0 needs two samples of the previous word, and more
