@@ -58,6 +58,9 @@ step model_selftest expect_line "MODEL SELFTEST PASS" model_selftest
 # no control output unknown after reset, in four-state simulation
 step fourstate expect_line "FOURSTATE PASS" env CHECK_WORK="$PWD/build/test/fourstate" scripts/fourstate_sim.sh
 
+# latency from the buffer read to the DAC port, equal at every lock
+step latency expect_line "LATENCY PASS" python3 scripts/latency.py --work "$PWD/build/test/latency"
+
 # lock, design, testbench and mutants
 step signoff_function signoff run signoff/gayal_dpc.toml --only lock,design,bench,mutants \
     --out build/signoff/function

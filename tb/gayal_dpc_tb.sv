@@ -16,6 +16,7 @@ module gayal_dpc_tb;
   localparam int MUTE_BOUND = 8;
   localparam int LANE_HOLD = 32;
   localparam int MISSING_CYCLES = 288;
+  localparam int STANDBY_CYCLES = 4096;
 
   // Word 1 or word 2 may be the first shown after a lock, as the lock term of muted can clear
   // before or after the edge that reads word 0. It must be the same after every lock.
@@ -352,6 +353,9 @@ module gayal_dpc_tb;
   bit window_open = 0;
   longint window_matches = 0;
 
+  // standby window, muted by the pin
+  bit standby_open = 0;
+
   function automatic longint stream_at(longint port_edge);
     return align_word + (port_edge - align_cycle);
   endfunction
@@ -618,6 +622,10 @@ module gayal_dpc_tb;
     episode_latency_ps = core_time(g_of(4 * FRAME_WORDS * episode_frame) + PORT_DELAY)
                          - sample_time[lane_key(episode_samples[0], 0)];
 
+    // stat_locked rises one edge after G(0), and word s is read in the cycle that ends at G(s)
+    $display("LATENCY %0d cycles from buffer read to port register, lock %0d", port_edge - (episode_lock_cycle - 2
+             + best - 4 * FRAME_WORDS * episode_frame), episodes);
+
     // earlier port edges of this episode showed the mute code
     for (longint t = episode_lock_cycle + 1; t < port_edge; t++) begin
       model.word_codes(stream_at(t), expected, known, parity_fail);
@@ -690,6 +698,11 @@ module gayal_dpc_tb;
     end
   endfunction
 
+  function automatic void check_standby();
+    if (dac_code !== MUTE_WORD || dac_frame !== 1'b0) fail("port not muted in the standby window");
+    if (stat_muted !== 1'b1 || stat_locked !== 1'b1) fail("stat_muted low or stat_locked low in the standby window");
+  endfunction
+
   function automatic void check_status(longint port_edge);
     longint judged;
     bit long_muted;
@@ -748,6 +761,7 @@ module gayal_dpc_tb;
       end
       check_port(cycle);
       check_status(cycle);
+      if (standby_open) check_standby();
       if (cycle % 1024 == 0) model.cache.delete();
     end
     if (cycle >= watchdog_cycles && !finished) begin
@@ -1690,6 +1704,60 @@ module gayal_dpc_tb;
     cycles(200);
   endtask
 
+  // Standby: locked lanes with workload traffic and loaded tables, muted by the pin while
+  // writes keep arriving. The writes change terms that most words use, so the codes after the
+  // pin falls show whether they landed.
+  task automatic test_standby();
+    logic [31:0] entries[256];
+    logic [31:0] entry;
+    logic [11:0] level;
+    longint window_start;
+    int index;
+    watchdog_cycles = 90000;
+    random_lanes();
+    set_alphabet('{0, 1, 2, 3});
+    power_up();
+    wait_lock(1200);
+    for (int i = 0; i < 256; i++) begin
+      entries[i] = random_entry(600, 300);
+      send(COMMAND_TABLE, 16'h0400 | 16'(i), entries[i]);
+    end
+    load_fir();
+    unmute_by_command();
+    cycles(300);
+
+    note("muted by the pin");
+    set_pin(1);
+    cycles(20);
+    window_start = cycle;
+    standby_open = 1;
+    $display("FIGURE standby_start_ns %0d", core_time(window_start) / 1000);
+
+    // one write every few frames: a table entry in all phases, a level, a coefficient, an entry in phase 2
+    index = random_range(0, 255);
+    level = entries[index][11:0];
+    level = signed12(level) < 0 ? level + 12'd500 : level - 12'd500;
+    cycles(256);
+    send(COMMAND_TABLE, 16'h0400 | 16'(index), {entries[index][31:12], level});
+    cycles(256);
+    send(COMMAND_LEVEL, 16'h0012, 32'(default_level(2) + 300) & 32'hFFF);
+    cycles(256);
+    send(COMMAND_COEF, 16'h0011, 200);
+    cycles(256);
+    index = random_range(0, 255);
+    entry = random_entry(600, 300);
+    while (entry[11:0] == entries[index][11:0]) entry = random_entry(600, 300);
+    send(COMMAND_TABLE, 16'h0200 | 16'(index), entry);
+    if (cycle > window_start + STANDBY_CYCLES) fail("bench: standby writes overran the window");
+    while (cycle < window_start + STANDBY_CYCLES) @(posedge core_clk);
+    standby_open = 0;
+    $display("FIGURE standby_end_ns %0d", core_time(cycle) / 1000);
+
+    note("pin released");
+    set_pin(0);
+    cycles(800);
+  endtask
+
   initial begin
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns)) period_ps = period_ns * 1000.0;
@@ -1710,6 +1778,7 @@ module gayal_dpc_tb;
       "mute": test_mute();
       "parity": test_parity();
       "slip": test_slip();
+      "standby": test_standby();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);

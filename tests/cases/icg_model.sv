@@ -1,0 +1,17 @@
+// Behavioural model of the library clock gate for Verilator, which cannot read the kit's model
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
