@@ -23,7 +23,7 @@ Runs are recorded in [runs/](runs/README.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, symbols per core cycle | 24 | 24 | `make test`, bench workload run at 3881901 |
-| Latency, buffer read to DAC port | 10 cycles at most | 9 cycles by construction, equal after every relock in the bench | `make test` at 3881901 |
+| Latency, buffer read to DAC port | 10 cycles at most | 9 cycles at all 31 locks of the relock runs | `scripts/latency.py` at 7f63ae2 |
 | Cells | about 50,000, at most 100,000 | 58,327 after placement, buffers included | p3-place-taps2-norout |
 | Core utilization | 53% | 52.9% | p3-place-taps2-norout |
 | core_clk at SS, func, placed (ideal clock) | WNS -47 ps or better | +73.2 ps, TNS 0 | p3-place-taps2-norout |
@@ -35,7 +35,7 @@ Runs are recorded in [runs/](runs/README.rst).
 | Clock insertion and skew per domain | 350 ps, 80 ps | not measured yet | |
 | Setup and hold after routing, SS and FF, both modes | met | not measured yet | |
 | Static IR drop | 2.5% | not measured yet | |
-| Standby power, muted against full workload | 15% at most | not measured yet | |
+| Standby power, muted against full workload, standard cells | 15% at most | 8.1% at TT with placement parasitics | `scripts/standby_power.py` on p3-place-taps2-norout |
 
 ## Status
 
@@ -47,7 +47,7 @@ Closed:
 - Full-size RTL with all 24 macros and 4 lanes. `TAPS` is 2, from the cell
   counts of the first synthesis (57,968, 70,710 and 84,493 cells at 2, 3 and
   4 taps).
-- Testbench of nine runs. `signoff run signoff/gayal_dpc.toml --only
+- Testbench of ten runs. `signoff run signoff/gayal_dpc.toml --only
   lock,design,bench,mutants` passes, and so does coverage.
 - Constraints for `func` and `shift`, and the flow through detailed placement
   on the designed floorplan, within the placement target.
@@ -56,9 +56,9 @@ Open:
 
 - Clock tree, routing, GDS and the full sign-off run in both modes at SS and
   FF. The design is not signed off.
-- Own scripts still to run on a routed design: scan shift simulation,
-  clock insertion and skew, Gray pointer timing, standby power, four-state
-  reset simulation.
+- Own scripts still to run on the routed and extracted design: scan shift
+  simulation, clock insertion and skew, Gray pointer timing and standby
+  power. They have run on the placed design or the first clock tree.
 - Review rows R17 and R18 leave a diagnostic and a design fix unbuilt, and
   the bench has no exact-edge checks yet for some lock-fall causes (R15, R20).
 - RTL freeze is not declared.
@@ -72,7 +72,8 @@ flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with
     make test        # the test command that CI runs
 
 `make test` runs the lane buffer depth budget, the model self-test, the
-sign-off checks lock, design, bench and mutants, and the flow from an empty
+four-state reset simulation, the latency check, the sign-off checks lock,
+design, bench and mutants, and the flow from an empty
 folder through global placement with its checks, followed by the early
 sign-off checks and the floorplan check. It ends with a line
 `N passed, N failed`. The flow stages are `make synth`, `floorplan` and
