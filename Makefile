@@ -18,8 +18,8 @@ ODB_TOOL = openroad -no_init -no_splash -exit
 # checks on a placed database, by default the flow's detailed placement
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 
-.PHONY: test synth floorplan place cts route final constraints global-place \
-	check-floorplan early stage-slack image ci-flow signoff clean-flow
+.PHONY: test synth floorplan place constraints global-place \
+	check-floorplan early stage-slack image ci-flow clean-flow
 
 # the test suite that CI runs
 test:
@@ -37,10 +37,6 @@ place:
 
 global-place:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
-
-cts route final:
-	@echo "$@: this stage is not in the flow yet" >&2
-	@exit 1
 
 # After an edit under constraints/, read the SDC into the synthesized netlist
 # again. Later stages then run again from the floorplan.
@@ -73,9 +69,8 @@ ci-flow:
 	$(MAKE) --no-print-directory global-place WORK_HOME=$(CI_HOME) SKIP_REPORT_METRICS=1
 	$(MAKE) --no-print-directory early check-floorplan WORK_HOME=$(CI_HOME) PLACED_ODB=$(CI_PLACED)
 
-signoff:
-	@echo "signoff: not wired up until the flow reaches the final stage" >&2
-	@exit 1
-
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# clock tree, routing, GDS, sign-off and hand-off views
+include flow/backend.mk

@@ -60,9 +60,13 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree_repair.tcl
 export TIMING_SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
 export WRITE_CLOCK_INVERTER   = INVx3_ASAP7_75t_SL
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
+export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
                                 -root_buf BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 20
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -1,5 +1,5 @@
-Placement runs
-==============
+Implementation runs
+===================
 
 These are the implementation runs of gayal_dpc on ASAP7 at ``TAPS`` = 2, each
 named after its number, its last stage and what it changed. Timing is at SS in
@@ -71,17 +71,71 @@ better, with every lane clock met.
      - 8,964 um2
      - 58,318
      - 52.9%
+   * - c1-cts-stock
+     - Clock tree
+     - as p2
+     - +121.8 ps
+     - 0
+     - +25.1 ps
+     - +12.4 ps at FF
+     - not measured
+     - not routed
+     - about 9,905 um2
+     - 68,439
+     - 56.1%
+   * - c2-cts-balanced
+     - Clock tree
+     - as p2
+     - +39.8 ps
+     - 0
+     - +31.1 ps
+     - +13.5 ps at FF
+     - not measured
+     - not routed
+     - 9,907 um2
+     - 68,464
+     - 56.1%
+   * - g1-groute
+     - Global route
+     - as p2
+     - +11.1 ps
+     - 0
+     - not measured
+     - repaired at a 20 ps margin
+     - 0
+     - not routed
+     - 9,929 um2
+     - 68,765
+     - 56.2%
+   * - r1-route
+     - Detailed route
+     - as p2
+     - +14.5 ps
+     - 0
+     - +45.4 ps
+     - +9.0 ps at FF (sign-off)
+     - 0
+     - 0 router, 106 deck
+     - 9,929 um2
+     - 68,765
+     - 56.2%
 
 Cell area counts the standard cells with the 6,254 tap and end cells, and the
 cell count leaves those out. Utilization is over the core with the 24 macros.
 Overflow is that of a global route of the placed database on M2 to M7 at the
-platform's adjustment of 0.25. Hold is the worst at SS, with ideal clocks, and
-is repaired only after the clock tree. The SLVT share was 6.6% in every run.
+platform's adjustment of 0.25. Up to ci1-gp-taps2 hold is the worst at SS,
+with ideal clocks, and is repaired only after the clock tree. From c1-cts-stock
+on, timing is with the built tree, hold is at FF, and the WNS of c1 and c2 is
+that of the register paths with placement parasitics. The figures of r1-route
+come from the sign-off run s1-signoff on its layout. The SLVT share was 6.6% in every run.
 
 Runs that decided something have their own record: the cause of the only miss
 (p1-place-taps2), its fix in the RTL (p2-place-taps2-half), global placement
-without the routability mode (p3-place-taps2-norout) and the CI flow's time
-and checks (ci1-gp-taps2).
+without the routability mode (p3-place-taps2-norout), the CI flow's time and
+checks (ci1-gp-taps2), the stock and the balanced clock tree (c1-cts-stock,
+c2-cts-balanced), global and detailed routing (g1-groute, r1-route) and the
+first full sign-off run (s1-signoff). routed_layout.png shows the GDS of
+r1-route.
 
 ``make image`` draws the placed design into placed_layout.png, here from
 p3-place-taps2-norout. Macros are light grey and cells without state dark

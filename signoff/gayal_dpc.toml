@@ -3,10 +3,14 @@ include = "signoff/gayal_dpc.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's FLOW_VARIANT
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/gayal_dpc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gayal_dpc/base/6_final.odb"
-gds = "build/flow/results/asap7/gayal_dpc/base/6_final.gds"
+synth = "build/flow/results/asap7/gayal_dpc/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/gayal_dpc/$variant/6_final.odb"
+gds = "build/flow/results/asap7/gayal_dpc/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,3 +25,37 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.sv"]
+
+# crossings into core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_buffer_*.write_gray*"]
+reason = "Gray write pointer of each lane buffer, one bit a lane write, into a two-flop sync_cell on core_clk"
+
+# The lane chains end at lane registers, and functional constraints time
+# every scan output on core_clk. The outputs carry data only in shift, where
+# each chain's ports are timed on its own clock.
+[[crossing]]
+scheme = "other"
+from = ["u_lane_*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "last register of a lane scan chain to its scan output, read by the tester only in shift mode on the chain's own lane clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_buffer_*.words*"]
+reason = "buffer words are read on core_clk only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "lane_rst_n*"]
+modes = ["func"]
+reason = "asynchronous reset ports, each reaching only reset_sync chains"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties the scan outputs low"

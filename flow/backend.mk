@@ -1,0 +1,57 @@
+# GAYAL-DPC back end: clock tree, routing, final report and GDS, sign-off and
+# hand-off views. Included from the Makefile, whose ORFS, RESULTS and ODB_TOOL
+# it uses.
+
+.PHONY: cts route final signoff views routed-image
+
+# stages
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# From whatever is built (nothing, on a fresh checkout) to GDS, then the
+# sign-off command and the project's own checks on the final layout. Every
+# check runs even when an earlier one fails.
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff/gayal_dpc
+FINAL_CHECKS = \
+	"clock tree|ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/clock_tree_report.tcl" \
+	"pointer timing|ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/pointer_timing.tcl" \
+	"Vt share|ODB_FILE=$(RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/vt_share.tcl" \
+	"scan shift|python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.odb" \
+	"standby power|python3 scripts/standby_power.py $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef" \
+	"four-state reset|scripts/fourstate_sim.sh" \
+	"latency|python3 scripts/latency.py"
+
+signoff: final
+	@failed=""; \
+	signoff run signoff/gayal_dpc.toml --out $(SIGNOFF_OUT) || failed="$$failed sign-off,"; \
+	for check in $(FINAL_CHECKS); do \
+		echo "== $${check%%|*}"; \
+		sh -c "$${check#*|}" || failed="$$failed $${check%%|*},"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$${failed%,}" >&2; exit 1; fi
+
+# Hand-off views in build/views. Each Liberty view is written in a session
+# with only its own corner loaded, because with several loaded every view
+# gets the slow corner's clock to output.
+VIEWS := $(CURDIR)/build/views
+VIEW_CORNERS := SS TT FF
+VIEW_SETUP = ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
+	VIEWS_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME)
+
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/gayal_dpc.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/gayal_dpc.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/gayal_dpc.spef
+	$(foreach view,abstract func shift $(VIEW_CORNERS),$(VIEW_SETUP) VIEW=$(view) $(ODB_TOOL) flow/views.tcl &&) true
+
+# picture of the routed layout for the README
+routed-image:
+	klayout -b -r flow/routed_image.py -rd gds=$(RESULTS)/6_final.gds \
+		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp

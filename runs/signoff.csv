@@ -1,0 +1,20 @@
+name,figure,value
+gayal_dpc,bench_cycles,88691
+gayal_dpc,bench_standby_end_ns,67313
+gayal_dpc,bench_standby_start_ns,63458
+gayal_dpc,bench_symbols_per_cycle,24
+gayal_dpc,bench_workload_end_ns,69737
+gayal_dpc,bench_workload_start_ns,67290
+gayal_dpc,cell_area_um2,9746.85
+gayal_dpc,core_area_um2,29687.2
+gayal_dpc,die_area_um2,31236.2
+gayal_dpc,excepted_endpoints,1114
+gayal_dpc,exceptions,9
+gayal_dpc,hold_slack_ns,-0.024518
+gayal_dpc,max_delays_ns,0.85
+gayal_dpc,period_ns,0.941176
+gayal_dpc,power_mw,101.351
+gayal_dpc,setup_slack_ns,0.014533
+gayal_dpc,synth_cells,66724
+gayal_dpc,timed_endpoints,49629
+gayal_dpc,wire_length_um,399155
