@@ -17,25 +17,35 @@ edge, and the slots of the four macro pairs in yellow, orange, violet and teal.
 
 ## Targets and results
 
-The figures come from commit 43d75e4 (RTL) and the runs named beside them.
-Runs are recorded in [runs/](runs/README.rst).
+The figures come from the RTL of commit 43d75e4 and the runs named beside
+them. Runs are recorded in [runs/](runs/README.rst). The design is not
+signed off: the first full sign-off run, s1-signoff on the routed layout of
+r1-route, is OPEN with the misses below listed in signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, symbols per core cycle | 24 | 24 | `make test`, bench workload run at 3881901 |
+| Throughput, symbols per core cycle | 24 | 24 | s1-signoff (bench workload) |
 | Latency, buffer read to DAC port | 10 cycles at most | 9 cycles at all 31 locks of the relock runs | `scripts/latency.py` at 7f63ae2 |
-| Cells | about 50,000, at most 100,000 | 58,327 after placement, buffers included | p3-place-taps2-norout |
-| Core utilization | 53% | 52.9% | p3-place-taps2-norout |
+| Cells | about 50,000, at most 100,000 | 58,327 placed, 68,765 routed with tree and hold buffers | p3-place-taps2-norout, r1-route |
 | core_clk at SS, func, placed (ideal clock) | WNS -47 ps or better | +73.2 ps, TNS 0 | p3-place-taps2-norout |
-| Lane clocks at SS, func, placed | met | +164.0 ps worst | p3-place-taps2-norout |
-| SLVT share of cells | 25% at most | 6.6% | p3-place-taps2-norout |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 | `make test` at 3881901 |
-| Mutants caught, control logic | 14 of 20 | 20 of 20 | `make test` at 3881901 |
-| Line and branch coverage | 90% | 100% of lines and branches | `signoff --only coverage` at 3881901 |
-| Clock insertion and skew per domain | 350 ps, 80 ps | not measured yet | |
-| Setup and hold after routing, SS and FF, both modes | met | not measured yet | |
-| Static IR drop | 2.5% | not measured yet | |
-| Standby power, muted against full workload, standard cells | 15% at most | 8.1% at TT with placement parasitics | `scripts/standby_power.py` on p3-place-taps2-norout |
+| Setup at SS, routed and extracted, func | met | +14.5 ps | s1-signoff |
+| Hold at FF, routed and extracted, func | met | +9.0 ps | s1-signoff |
+| Hold in shift, routed | met | -24.5 ps at SS on the lane scan inputs (miss) | s1-signoff |
+| Slew | 320 ps | 360 ps on 18 pins (miss) | s1-signoff |
+| core_clk insertion and skew, SS, all sinks with macro pins | 350 ps, 80 ps | 329.5 ps, 86.5 ps (skew misses) | `scripts/clock_tree_report.tcl` on r1-route |
+| core_clk insertion and skew, FF | 350 ps, 80 ps | 222.7 ps, 79.3 ps | `scripts/clock_tree_report.tcl` on r1-route |
+| Lane clock insertion and skew | 350 ps, 80 ps | 93 to 118 ps, 9 ps at most | r1-route |
+| Gray pointer spread and source to first stage, SS | 150 ps, 850 ps | 33.1 ps, 217.8 ps | `scripts/pointer_timing.tcl` on r1-route |
+| Static IR drop | 2.5% | 3.31% on VSS, 3.22% on VDD (miss) | s1-signoff |
+| DRC | no class beyond a stock block's | 106 markers in M6.W.2 and V7.M7.EN.1 at the grid's via stacks (miss) | s1-signoff |
+| LVS, equivalence, crossings | pass | pass | s1-signoff |
+| Core utilization | 53% at the floorplan | 52.9% placed, 56.2% routed | p3-place-taps2-norout, r1-route |
+| SLVT share of cells | 25% at most | 7.9% | `scripts/vt_share.tcl` on r1-route |
+| Standby power, muted against full workload, standard cells | 15% at most | 9.6% at TT (5.33 of 55.75 mW) | `scripts/standby_power.py` on r1-route, extracted |
+| Scan shift through all 12 chains | every bit | 64 of 64 bits on every chain | `scripts/scan_shift_sim.py` on r1-route |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 | s1-signoff |
+| Mutants caught, control logic | 14 of 20 | 20 of 20 | s1-signoff |
+| Line and branch coverage | 90% | 100% of lines and branches | s1-signoff |
 
 ## Status
 
@@ -51,14 +61,17 @@ Closed:
   lock,design,bench,mutants` passes, and so does coverage.
 - Constraints for `func` and `shift`, and the flow through detailed placement
   on the designed floorplan, within the placement target.
+- A first full pass: clock tree, routing with no violations from the router,
+  GDS, and the full sign-off run in both modes at SS, TT and FF.
 
 Open:
 
-- Clock tree, routing, GDS and the full sign-off run in both modes at SS and
-  FF. The design is not signed off.
-- Own scripts still to run on the routed and extracted design: scan shift
-  simulation, clock insertion and skew, Gray pointer timing and standby
-  power. They have run on the placed design or the first clock tree.
+- The sign-off misses of s1-signoff: IR drop, DRC markers at the grid's via
+  stacks, shift-mode hold and unbuffered ports on the lane scan chains, 18
+  slew pins (signoff/pending). The clock tree misses the 80 ps skew at SS by
+  6.5 ps.
+- RTL freeze, which waits for the fixes above. Coverage joins CI at the
+  freeze.
 - Review rows R17 and R18 leave a diagnostic and a design fix unbuilt, and
   the bench has no exact-edge checks yet for some lock-fall causes (R15, R20).
 - RTL freeze is not declared.
@@ -77,7 +90,10 @@ design, bench and mutants, and the flow from an empty
 folder through global placement with its checks, followed by the early
 sign-off checks and the floorplan check. It ends with a line
 `N passed, N failed`. The flow stages are `make synth`, `floorplan` and
-`place`, and `make image` draws the placed layout.
+`place`, then `make cts`, `route` and `final` (GDS). `make signoff` builds
+to GDS and runs the sign-off command and the project's own checks on the
+final layout, and `make views` writes the hand-off views (GDS, LEF, Liberty,
+netlist, SPEF, SDC) to build/views. `make image` draws the placed layout.
 
 ## Contents
 
