@@ -129,6 +129,9 @@ on, timing is with the built tree, hold is at FF, and the WNS of c1 and c2 is
 that of the register paths with placement parasitics. The figures of r1-route
 come from the sign-off run s1-signoff on its layout. The SLVT share was 6.6% in every run.
 
+The RTL is frozen at commit 43d75e4, the RTL of every run from
+p2-place-taps2-half on. The misses of s1-signoff ask for no RTL change.
+
 Runs that decided something have their own record: the cause of the only miss
 (p1-place-taps2), its fix in the RTL (p2-place-taps2-half), global placement
 without the routability mode (p3-place-taps2-norout), the CI flow's time and

@@ -62,7 +62,7 @@ step fourstate expect_line "FOURSTATE PASS" env CHECK_WORK="$PWD/build/test/four
 step latency expect_line "LATENCY PASS" python3 scripts/latency.py --work "$PWD/build/test/latency"
 
 # lock, design, testbench and mutants
-step signoff_function signoff run signoff/gayal_dpc.toml --only lock,design,bench,mutants \
+step signoff_function signoff run signoff/gayal_dpc.toml --only lock,design,bench,mutants,coverage \
     --out build/signoff/function
 
 # flow through global placement with its checks, early sign-off and floorplan check
