@@ -75,7 +75,9 @@ Open:
 - The sign-off misses of s1-signoff: IR drop, DRC markers at the grid's via
   stacks, shift-mode hold and unbuffered ports on the lane scan chains, 18
   slew pins (signoff/pending). The clock tree misses the 80 ps skew at SS by
-  6.5 ps.
+  6.5 ps, and its builder moved the channel clock gates towards their
+  registers, so they do not sit at the first branch as the specification
+  plans.
 - Review rows R17 and R18 leave a lane diagnostic and a late lane reset
   fix unbuilt.
 - The bench has no exact-edge checks yet for some lock-fall causes (R15,
