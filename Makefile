@@ -72,5 +72,6 @@ ci-flow:
 clean-flow:
 	rm -rf $(WORK_HOME)
 
-# clock tree, routing, GDS, sign-off and hand-off views
+# clock tree, routing, GDS, the ECO round, sign-off and hand-off views
+include flow/eco.mk
 include flow/backend.mk

@@ -4,6 +4,9 @@
 
 .PHONY: cts route final signoff views routed-image
 
+# The hand-off and sign-off take the layout after the ECO round
+FINAL = $(ECO_RESULTS)
+
 # stages
 cts:
 	$(ORFS) cts
@@ -19,15 +22,15 @@ final:
 # check runs even when an earlier one fails.
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff/gayal_dpc
 FINAL_CHECKS = \
-	"clock tree|ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/clock_tree_report.tcl" \
-	"pointer timing|ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/pointer_timing.tcl" \
-	"Vt share|ODB_FILE=$(RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/vt_share.tcl" \
-	"scan shift|python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.odb" \
-	"standby power|python3 scripts/standby_power.py $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef" \
+	"clock tree|ODB_FILE=$(FINAL)/6_final.odb SPEF_FILE=$(FINAL)/6_final.spef FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/clock_tree_report.tcl" \
+	"pointer timing|ODB_FILE=$(FINAL)/6_final.odb SPEF_FILE=$(FINAL)/6_final.spef FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/pointer_timing.tcl" \
+	"Vt share|ODB_FILE=$(FINAL)/6_final.odb FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/vt_share.tcl" \
+	"scan shift|python3 scripts/scan_shift_sim.py $(FINAL)/6_final.odb" \
+	"standby power|python3 scripts/standby_power.py $(FINAL)/6_final.odb --spef $(FINAL)/6_final.spef" \
 	"four-state reset|scripts/fourstate_sim.sh" \
 	"latency|python3 scripts/latency.py"
 
-signoff: final
+signoff: eco
 	@failed=""; \
 	signoff run signoff/gayal_dpc.toml --out $(SIGNOFF_OUT) || failed="$$failed sign-off,"; \
 	for check in $(FINAL_CHECKS); do \
@@ -41,17 +44,17 @@ signoff: final
 # gets the slow corner's clock to output.
 VIEWS := $(CURDIR)/build/views
 VIEW_CORNERS := SS TT FF
-VIEW_SETUP = ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
+VIEW_SETUP = ODB_FILE=$(FINAL)/6_final.odb SPEF_FILE=$(FINAL)/6_final.spef \
 	VIEWS_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME)
 
-views: final
+views: eco
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/gayal_dpc.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/gayal_dpc.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/gayal_dpc.spef
+	cp $(FINAL)/6_final.gds $(VIEWS)/gayal_dpc.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/gayal_dpc.v
+	cp $(FINAL)/6_final.spef $(VIEWS)/gayal_dpc.spef
 	$(foreach view,abstract func shift $(VIEW_CORNERS),$(VIEW_SETUP) VIEW=$(view) $(ODB_TOOL) flow/views.tcl &&) true
 
 # picture of the routed layout for the README
 routed-image:
-	klayout -b -r flow/routed_image.py -rd gds=$(RESULTS)/6_final.gds \
+	klayout -b -r flow/routed_image.py -rd gds=$(FINAL)/6_final.gds \
 		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp

@@ -119,6 +119,18 @@ better, with every lane clock met.
      - 9,929 um2
      - 68,765
      - 56.2%
+   * - e1-eco
+     - ECO round on r1-route
+     - as p2
+     - +14.5 ps
+     - 0
+     - not measured
+     - +8.9 ps at FF, both modes
+     - incremental, 0
+     - 0 router, deck not run
+     - not measured
+     - 68,811
+     - 56.2%
 
 Cell area counts the standard cells with the 6,254 tap and end cells, and the
 cell count leaves those out. Utilization is over the core with the 24 macros.
@@ -137,7 +149,8 @@ Runs that decided something have their own record: the cause of the only miss
 without the routability mode (p3-place-taps2-norout), the CI flow's time and
 checks (ci1-gp-taps2), the stock and the balanced clock tree (c1-cts-stock,
 c2-cts-balanced), global and detailed routing (g1-groute, r1-route) and the
-first full sign-off run (s1-signoff). routed_layout.png shows the GDS of
+first full sign-off run (s1-signoff), and the ECO round on its layout
+(e1-eco). routed_layout.png shows the GDS of
 r1-route.
 
 ``make image`` draws the placed design into placed_layout.png, here from

@@ -5,7 +5,7 @@ patience = 4
 
 # the flow's FLOW_VARIANT
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/gayal_dpc/$variant/1_2_yosys.v"
