@@ -27,6 +27,11 @@ foreach lane {0 1 2 3} {
     set_max_delay $crossing_bound -ignore_clock_latency -from $words -to [get_clocks core_clk]
     set_false_path -hold -from $words -to [get_clocks core_clk]
 
+    # The lane side's applied reset is resynchronized on core_clk
+    set applied [matching pins g_lane_applied*$lane*.u_sync.first_stage*/D]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks lane_clk$lane] -to $applied
+    set_false_path -hold -from [get_clocks lane_clk$lane] -to $applied
+
     # The lane reset is asynchronous and reaches only the two synchronizers of
     # its lane, on lane_clk and on core_clk. Its input delay only names a
     # clock, so that the port counts as constrained.

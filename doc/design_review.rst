@@ -222,13 +222,13 @@ full RTL at ``TAPS`` = 2.
        the Gray pointer from 1000 to 0000, one bit, and the core reads a
        stale word as new. A count of 14 sampled mid-change does the same.
        The pointer compare sees a normal step.
-     - No design change. Only a lane reset that breaks the host's rule
-       causes it. The interface states the blind spot and its outcomes. The
-       marker check finds a shifted lane at its next marker position, and
-       when the lost and stale words are equal in number nothing finds the
-       stale word unless its marker bit is out of place. Passing the lane
-       side's applied reset to the core through its own synchronizer is not
-       built (open).
+     - Design change after the freeze, because the rule that no port
+       accepts a transfer while the logic behind it is in reset was broken.
+       The lane side's applied reset now reaches the core through a
+       ``sync_cell`` of its own, and the core holds the lane in reset while
+       it is high. It rises a lane edge before the pointer clears, so the
+       core never reads the stale entries. The specification and the
+       interface describe it in place of the blind spot.
      - ``+test=lane_stop``: a late lane reset on each lane, with the
        clock stopped after one edge and restarted after the hold, must keep
        lock down until the lane's next marker and relock with the same

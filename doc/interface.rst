@@ -504,17 +504,16 @@ sampled from the first edge after the core leaves reset.
 
 A lane reset that breaks the rule above, because it is shorter or the lane
 clock stops during it, may reset the lane side late, when the clock runs
-again, after the core's 32 cycles or without the core seeing the reset at
-all. The cleared pointer then usually shows as a jump, which drops lock if
-held and restarts the 32 cycles. From a write count of 0 the clear changes
-nothing, and from 15 (Gray 1000 to 0000), or from 14 sampled in the middle
-of its change, it looks like normal one-word steps. The core then reads up to
-two stale buffer entries as new words, while the lane loses the words
-presented during its reset. When these two counts differ, the lane's later
-words are shifted, and the marker check finds this at the lane's next marker
-position, at most 63 of its words later. When they are equal, the lane stays
-aligned, and a stale word is flagged only if its marker bit is out of
-place. Nothing else in the block detects this case.
+again, after the core's 32 cycles or without the core seeing the port's
+reset at all. The lane side's applied reset is therefore synchronized on
+``core_clk`` as well. The core holds the lane in reset from the second
+rising edge of ``core_clk`` after the lane side applies it (the lane edge at
+which the lane synchronizer's output rises, one lane edge before the write
+pointer clears) until the second rising edge after it ends, and then for 32
+more cycles. If the block is locked at that time, it drops lock, mutes and
+sets ``stat_lane_fault[N]`` exactly as for the port's reset. No stale buffer
+entry is read as a new word, whatever the write count at the late reset.
+The words presented to the lane while its side is in reset are lost.
 
 A stopped lane clock, with or without its reset, looks like an underflow to
 the core (section "Lock"), and the first word that was never written never

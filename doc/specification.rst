@@ -575,7 +575,9 @@ arrival spread of 150 ps.
 Each reset port reaches only ``reset_sync`` chains of two flops and is applied
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Each
 lane reset has one synchronizer on its lane clock and a second one on
-``core_clk``, so the core sees it even when the lane clock has stopped.
+``core_clk``, so the core sees it even when the lane clock has stopped. A
+third, a plain ``sync_cell`` on ``core_clk``, carries the lane side's applied
+reset to the core.
 
 A core reset alone takes the core out of lock and mutes the port. The
 configuration registers return to their defaults, the status flags clear, and
@@ -609,15 +611,19 @@ still hold a lane reset for at least three lane clock edges with the clock
 running. Only then is the lane side certain to take the reset, and the first
 word written after it is the one that the interface names.
 
-The compare has a blind spot. Cleared from a write count of 15 (Gray 1000 to
-0000), or from 14 caught in the middle of its change, the pointer makes
-normal one-word steps, and from 0 it does not move at all. The core then
-takes stale entries as new words, and only the marker check can find the
-result, at the lane's next marker position if the lane has ended up shifted.
-The interface, section "Resets", lists the cases. Only a lane reset that
-breaks the host's rule can cause this. Passing the reset as applied on the
-lane side back to the core through its own synchronizer would close the
-blind spot, and it is not built.
+The lane side's applied reset, the output of its synchronizer on the lane
+clock, is also passed to the core through a ``sync_cell`` of its own. The
+core holds the lane in reset while either the port's reset or the applied
+reset is high, as seen on ``core_clk``. The applied reset rises one lane
+clock edge, four core cycles, before the write count and the Gray register
+clear, and falls no earlier than the edge at which they clear. So a late
+reset reaches the core before the cleared pointer does, and the core never
+reads the stale entries. This closes the compare's blind spot. Cleared
+from a write count of 15 (Gray 1000 to 0000), or from 14 caught in the middle
+of its change, the pointer makes normal one-word steps, and from 0 it does
+not move at all. The held lane then waits the 32 cycles after the applied reset ends, drops
+lock and sets its fault bit if the block has relocked in the meantime, and
+searches again.
 
 No port takes a transfer while the logic behind it is in reset. Lane data
 presented during its lane's reset is dropped, the ``mute`` pin is sampled from

@@ -35,6 +35,8 @@ module gayal_dpc
   // reset synchronizers
   logic core_rst;
   logic [3:0] lane_rst;
+  logic [3:0] lane_rst_port_core;
+  logic [3:0] lane_rst_applied_core;
   logic [3:0] lane_rst_core;
 
   reset_sync u_core_reset_sync (
@@ -70,26 +72,40 @@ module gayal_dpc
   reset_sync u_lane_reset_core_sync_0 (
     .clk         (core_clk),
     .rst_n_async (lane_rst_n0),
-    .rst         (lane_rst_core[0])
+    .rst         (lane_rst_port_core[0])
   );
 
   reset_sync u_lane_reset_core_sync_1 (
     .clk         (core_clk),
     .rst_n_async (lane_rst_n1),
-    .rst         (lane_rst_core[1])
+    .rst         (lane_rst_port_core[1])
   );
 
   reset_sync u_lane_reset_core_sync_2 (
     .clk         (core_clk),
     .rst_n_async (lane_rst_n2),
-    .rst         (lane_rst_core[2])
+    .rst         (lane_rst_port_core[2])
   );
 
   reset_sync u_lane_reset_core_sync_3 (
     .clk         (core_clk),
     .rst_n_async (lane_rst_n3),
-    .rst         (lane_rst_core[3])
+    .rst         (lane_rst_port_core[3])
   );
+
+  // The lane side can apply its reset after the core has seen the port
+  // released, when its clock stops during the reset. Its applied reset
+  // reaches the core through a synchronizer of its own and holds the lane
+  // in reset there too, ahead of the pointer clear that follows it.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_applied
+    sync_cell u_sync (
+      .clk (core_clk),
+      .d   (lane_rst[lane]),
+      .q   (lane_rst_applied_core[lane])
+    );
+  end
+
+  assign lane_rst_core = lane_rst_port_core | lane_rst_applied_core;
 
   // mute pin
   logic mute_sampled;

@@ -43,6 +43,11 @@ modes = ["func"]
 reason = "last register of a lane scan chain to its scan output, read by the tester only in shift mode on the chain's own lane clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_reset_sync_*"]
+reason = "applied reset of each lane side, one bit, into a two-flop sync_cell on core_clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_lane_buffer_*.words*"]
 reason = "buffer words are read on core_clk only once the synchronized write pointer shows them written"
