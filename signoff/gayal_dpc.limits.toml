@@ -82,3 +82,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 24.0
+
+# outline at 53% starting utilization, fixed at RTL freeze
+# (222.48 x 140.40 um die, 218.16 x 136.08 um core, 1.6:1)
+[[goal]]
+figure = "die_area_um2"
+max = 31250.0
