@@ -72,6 +72,7 @@ ci-flow:
 clean-flow:
 	rm -rf $(WORK_HOME)
 
-# clock tree, routing, GDS, the ECO round, sign-off and hand-off views
+# clock tree, routing, GDS, the ECO round, sign-off, hand-off views and reports
 include flow/eco.mk
 include flow/backend.mk
+include flow/views.mk

@@ -1,8 +1,7 @@
-# GAYAL-DPC back end: clock tree, routing, final report and GDS, sign-off and
-# hand-off views. Included from the Makefile, whose ORFS, RESULTS and ODB_TOOL
-# it uses.
+# GAYAL-DPC back end: clock tree, routing, final report and GDS, and sign-off.
+# Included from the Makefile, whose ORFS, RESULTS and ODB_TOOL it uses.
 
-.PHONY: cts route final signoff views routed-image
+.PHONY: cts route final signoff routed-image
 
 # The hand-off and sign-off take the layout after the ECO round
 FINAL = $(ECO_RESULTS)
@@ -38,21 +37,6 @@ signoff: eco
 		sh -c "$${check#*|}" || failed="$$failed $${check%%|*},"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$${failed%,}" >&2; exit 1; fi
-
-# Hand-off views in build/views. Each Liberty view is written in a session
-# with only its own corner loaded, because with several loaded every view
-# gets the slow corner's clock to output.
-VIEWS := $(CURDIR)/build/views
-VIEW_CORNERS := SS TT FF
-VIEW_SETUP = ODB_FILE=$(FINAL)/6_final.odb SPEF_FILE=$(FINAL)/6_final.spef \
-	VIEWS_DIR=$(VIEWS) FLOW_HOME=$(FLOW_HOME)
-
-views: eco
-	mkdir -p $(VIEWS)
-	cp $(FINAL)/6_final.gds $(VIEWS)/gayal_dpc.gds
-	cp $(FINAL)/6_final.v $(VIEWS)/gayal_dpc.v
-	cp $(FINAL)/6_final.spef $(VIEWS)/gayal_dpc.spef
-	$(foreach view,abstract func shift $(VIEW_CORNERS),$(VIEW_SETUP) VIEW=$(view) $(ODB_TOOL) flow/views.tcl &&) true
 
 # picture of the routed layout for the README
 routed-image:
