@@ -39,6 +39,11 @@ export MACRO_ROWS_HALO_X       = 1.08
 export MACRO_ROWS_HALO_Y       = 1.08
 export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 
+# Design repair aims 30% under the slew limit. On r1-route the extracted
+# slew at an input pin was up to 1.76 times the placement estimate, and no
+# pin estimated at 224 ps or less exceeded the 320 ps limit once extracted.
+export SLEW_MARGIN = 30
+
 # placement, and the checks after it on the constraints of every mode
 export PLACE_DENSITY         = 0.62
 

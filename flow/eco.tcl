@@ -93,13 +93,13 @@ utl::report "Buffers on [llength $buffered] scan ports: [join $buffered {, }]"
 
 # Slew
 # The repair estimates from the global routes, which read slews lower than
-# the extracted ones, so it aims 10% under the limit.
+# the extracted ones, so it aims under the limit by the flow's margin.
 if {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
-repair_design -slew_margin 10
+repair_design -slew_margin $::env(SLEW_MARGIN)
 report_check_types -max_slew -violators
 
 # Shift-mode hold
