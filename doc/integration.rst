@@ -8,59 +8,53 @@ with 24 8-bit codes and a frame strobe. Control and status, the resets and the
 scan ports are on the south edge. The function of each port is in "GAYAL-DPC
 interface", and the design behind it in "GAYAL-DPC specification".
 
-Ports and budgets
------------------
+Measured figures name the run they come from. Those of run e1-eco were taken
+on the development layout and are replaced by the signed-off layout's when
+the views and reports are rebuilt.
 
-The budgets below are for the functional mode at SS (0.63 V, 100 C). They
-count from the mean clock arrival at the block's port registers, so the
-block's own clock insertion lies between the clock pin and these figures, and
-the Liberty models include it. Every port is timed with a
-``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
+Outline and pins
+----------------
+
+The block is 222.48 x 140.40 um. Signals route on M1 to M7 and the supply
+on M8 and M9, and the abstract blocks M1 to M9 over the whole outline, so no
+chip routing passes over the block. Signal pins are 24 x 192 nm on the
+routing tracks, on M4 on the side edges and on M5 on the south edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 14 25 25
+   :widths: 12 8 80
 
-   * - Port
-     - Edge
-     - Clock
-     - Outside the block
-     - Inside the block
-   * - ``lane_dataN[49:0]``
-     - West, beside ``lane_clkN``
-     - ``lane_clkN``
-     - Valid 1.5 ns after the rising edge, may change from 0 ns
-     - 2,151.7 ps to the buffer flops
-   * - ``dac_code[191:0]``, ``dac_frame``
-     - East, slot 0 southmost
-     - ``core_clk``
-     - 425 ps to the serializer flops
-     - 488.2 ps from the port register
-   * - ``mute``
-     - South
-     - ``core_clk``
-     - 520 ps
-     - 393.2 ps to the mute register
-   * - ``stat_*``
-     - South
-     - ``core_clk``
-     - 520 ps
-     - 393.2 ps from the status registers
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - South
-     - ``core_clk``, test clock in shift
-     - 20% of the period
-     - 80% of the period, less the setup uncertainty
-   * - ``rst_core_n``, ``lane_rst_nN``
-     - South
-     - Asynchronous
-     - None
-     - 850 ps to the first synchronizer stage
+   * - Edge
+     - Layer
+     - Pins, in order
+   * - West
+     - M4
+     - From south to north, lane 0 to lane 3, each in a quarter of the core
+       height. Each lane has ``lane_dataN[0]`` to ``[49]`` from south to
+       north with ``lane_clkN`` between bits 24 and 25 (``lane_clk0`` at
+       y = 19.15 um, then every 34.0 um).
+   * - East
+     - M4
+     - ``dac_code[0]`` to ``[191]`` from south to north, so slot 0 is
+       southmost, then ``dac_frame`` at the north end.
+   * - South
+     - M5
+     - From west to east: ``lane_rst_n0`` to ``3`` (x = 3.2 to 6.8 um),
+       the scan ports of chains 8 to 11, ``rst_core_n``, ``mute``, the
+       ``stat_*`` outputs (x = 15.4 to 19.5 um), ``core_clk`` at the centre
+       (x = 111.22 um) with ``scan_en`` beside it, and the scan ports of
+       chains 0 to 7, one pair under each eighth of the edge. Chain 0's pair
+       falls among the status pins.
 
-The inside figures are the period less the outside delay and the setup
-uncertainty (28 ps on ``core_clk``, 113 ps on the lane clocks and in shift).
-Hold uses 10 ps of uncertainty and is closed at FF as well. In the functional
-mode ``scan_en`` must be held low.
+The supply pins ``VDD`` and ``VSS`` are 11 vertical M9 straps each, 1.6 um
+wide, over the full height of the core at a 21.6 um pitch, with the VDD and
+VSS straps 10.8 um apart. The chip grid must connect to them from above.
+
+The block's own grid, M1 to M9, may drop at most 2.5% per rail with 3 mW in
+each table macro (72 mW for the 24), and the chip grid's drop comes on top.
+The first sign-off run (s1-signoff, on r1-route) measured 3.22% on VDD and
+3.31% on VSS, which misses the budget. This is an open item of the
+sign-off.
 
 Clocks
 ------
@@ -69,34 +63,189 @@ Clocks
 four lane clocks run at 265.625 MHz (3764.706 ps), each recovered by its host
 receiver. They are frequency-locked to the core reference, but their phase is
 unknown and wanders, so the block treats them as asynchronous to
-``core_clk`` and to each other. Only the Gray write pointers and the buffer
-words they qualify cross, inside the block.
+``core_clk`` and to each other. Only the Gray write pointers, the buffer words
+they qualify and each lane's applied reset cross, inside the block. In shift
+mode the tester drives all five clock ports at 100 MHz under the same names.
 
-Insertion is at most 350 ps and skew at most 80 ps in each domain, at SS and
-FF, which matches the other three instances on the chip. In shift mode the
-tester drives all five clock ports at 100 MHz under the same clock names.
+Insertion must stay within 350 ps and skew within 80 ps in each domain, at SS
+and FF, counted over every sink including the macro clock pins, which matches
+the other three instances on the chip. Measured on e1-eco with
+``scripts/clock_tree_report.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 20 20 14 14
+
+   * - Clock
+     - Sinks
+     - Insertion SS, ps
+     - Insertion FF, ps
+     - Skew SS, ps
+     - Skew FF, ps
+   * - ``core_clk``
+     - 6,875
+     - 243.0 to 329.3
+     - 143.4 to 222.5
+     - 86.4
+     - 79.2
+   * - ``lane_clk0``
+     - 409
+     - 93.2 to 99.1
+     - 58.8 to 64.2
+     - 5.9
+     - 5.4
+   * - ``lane_clk1``
+     - 409
+     - 103.5 to 108.4
+     - 64.1 to 68.9
+     - 4.9
+     - 4.8
+   * - ``lane_clk2``
+     - 409
+     - 109.2 to 117.7
+     - 67.1 to 76.2
+     - 8.5
+     - 9.1
+   * - ``lane_clk3``
+     - 409
+     - 95.2 to 101.2
+     - 60.1 to 65.8
+     - 6.0
+     - 5.6
+
+The ``core_clk`` skew at SS misses the limit by 6.4 ps, and its earliest
+sinks are macro write clock pins. This is an open item of the sign-off.
+
+Ports and budgets
+-----------------
+
+Each port has a budget outside the block and one inside. Both count from the
+mean clock arrival over the registers of the port's clock, because the
+constraints hang every port delay on the register nearest that mean. The
+block's own insertion therefore cancels, and only the spread of the port
+registers about the mean comes off a budget. Every port is timed with a
+``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 22 22
+
+   * - Port
+     - Clock, ``func``
+     - Clock, ``shift``
+     - Outside the block
+     - Inside the block
+   * - ``lane_dataN[49:0]``
+     - ``lane_clkN``
+     - ``lane_clkN``
+     - Valid 1.5 ns after the edge, may change from 0 ns
+     - 2,151.7 ps to the buffer flops
+   * - ``dac_code[191:0]``, ``dac_frame``
+     - ``core_clk``
+     - ``core_clk``
+     - 425 ps to the serializer flops
+     - 488.2 ps from the port registers
+   * - ``mute``
+     - ``core_clk``
+     - ``core_clk``
+     - 520 ps
+     - 393.2 ps to the mute register
+   * - ``stat_*``
+     - ``core_clk``
+     - ``core_clk``
+     - 520 ps
+     - 393.2 ps from the status registers
+   * - ``scan_en``
+     - ``core_clk``
+     - held high
+     - 20% of the period
+     - 80% of the period, less the setup uncertainty
+   * - ``scan_in[N]``, ``scan_out[N]``
+     - chain's own clock
+     - chain's own clock
+     - 20% of the period
+     - 80% of the period, less the setup uncertainty
+   * - ``rst_core_n``, ``lane_rst_nN``
+     - Asynchronous
+     - Asynchronous
+     - None
+     - 850 ps to the first synchronizer stage
+
+The inside figures are the period less the outside delay and the setup
+uncertainty (28 ps on ``core_clk``, 113 ps on the lane clocks and in shift).
+In shift every clock has a 10 ns period, so a scan port has 2,000 ps outside
+and 7,887 ps inside. Chains 0 to 7 are on ``core_clk`` and chains 8 to 11 on
+``lane_clk0`` to ``lane_clk3``. Hold uses 10 ps of uncertainty and is closed
+at FF as well. In the functional mode ``scan_en`` must be held low.
+
+Seen from the clock pins, each budget moves by the mean insertion of its
+clock. The lane data, for example, must be valid 1,500 ps plus 78 ps after
+the rising edge at ``lane_clk0`` at SS. Measured on e1-eco in ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean insertion, ps
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 236.8
+     - 184.1
+     - 155.0
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 78.2 to 90.4
+     - 61.4 to 71.2
+     - 52.2 to 60.6
+
+The resets have no outside budget. Inside, the worst path from a reset pin
+to its first synchronizer stage leaves 770.5 ps of the 850 ps bound at SS
+(``lane_rst_n3``, e1-eco).
 
 Lanes
 -----
 
 The host must send each lane's alignment marker in one word of every 64, in
 the same frame position on all four lanes, with at most 4 words of skew
-between the earliest and the latest lane at lock, and at most one word of
-wander either way afterwards. Only lane 0's configuration bit is used, and an
-idle configuration bit must be all zeros.
-
-A lock taken with more than 4 words of skew is not promised to hold. The
-block may run, drop lock with a lane fault and relock, or stay unlocked
-(specification, section "Lock").
+between the earliest and the latest lane whenever the block locks, and at
+most one word of wander either way while the lock lasts. Only lane 0's
+configuration bit is used, and an idle configuration bit must be all zeros.
+A lock taken with more than 4 words of skew is not promised to hold
+(interface, section "Lock").
 
 Resets and power-up
 -------------------
 
 The resets are active low and may be asserted at any time. Each is
 synchronized on its own clock, and each lane reset also on ``core_clk``, so
-the core sees a lane reset even with the lane clock stopped. ``rst_core_n``
-must stay low across at least two rising ``core_clk`` edges, and a lane reset
-across at least three rising edges of its running lane clock.
+the core sees a lane reset even with the lane clock stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Rule
+     - Effect when asserted alone
+   * - ``rst_core_n``
+     - Low across at least two rising ``core_clk`` edges, with the clock
+       running
+     - The core drops lock and the port shows 8'h80 from the fourth edge.
+       The configuration registers return to their defaults, with the mute
+       bit set, and the status flags clear. The tables and the lane write
+       sides are untouched. After release the core searches for lock again.
+   * - ``lane_rst_nN``
+     - Low across at least three rising ``lane_clkN`` edges, with the clock
+       running
+     - Lane ``N`` stops writing and clears its write pointer. If locked,
+       the core drops lock, mutes and sets ``stat_lane_fault[N]``. It
+       ignores the lane for 32 core cycles after the reset ends, then
+       searches for lock. The other lanes keep writing.
+
+A lane reset that breaks its rule may reach the lane side late. The block
+still treats it as a lane reset, because the lane side's applied reset is
+passed to the core through a synchronizer of its own.
 
 At power-up the chip must:
 
@@ -108,57 +257,188 @@ At power-up the chip must:
    coefficients if their defaults do not fit.
 #. Send MUTE with data 0 and release the ``mute`` pin.
 
-A packet takes one marker frame of lane 0, 64 lane words or 240.9 ns. Loading
-the same table into all four phases (address bit 10) takes 256 packets, about
-61.7 us, and a separate table per phase takes 1,024 packets, about 247 us.
-The table macros come up with unknown contents, and a word read from them
-cannot set ``stat_parity_err`` while the port is muted.
-
 The configuration mute bit is 1 after every core reset, so step 4 needs the
-MUTE packet as well as the pin. A core reset also returns the levels and
-coefficients to their defaults, while the tables keep their contents, so
-after a core reset the chip repeats steps 3 (levels and coefficients only)
-and 4. After a lane fault the block relocks and keeps its configuration, and
-a CLEAR packet clears the sticky flags.
+MUTE packet as well as the pin. After a core reset alone the chip repeats
+steps 3 (levels and coefficients only) and 4. After a lane fault the block
+relocks and keeps its configuration, and a CLEAR packet clears the sticky
+flags.
+
+Configuration
+-------------
+
+Configuration packets travel on lane 0's configuration bit (bit 49), one
+64-bit packet per 64-word marker frame, most significant bit first, starting
+with the marker word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Content
+   * - ``[63:56]``
+     - Command
+     - 0x00 NOP, 0x01 TABLE, 0x02 LEVEL, 0x03 COEF, 0x04 MUTE, 0x05 CLEAR
+   * - ``[55:40]``
+     - Address
+     - Entry, phase and level or tap, by command
+   * - ``[39:8]``
+     - Data
+     - Table entry, level, coefficient or mute bit
+   * - ``[7:0]``
+     - CRC
+     - CRC-8 over bits ``[63:8]``, polynomial 0x07, initial value 0xFF, no
+       reflection and no final inversion
+
+A frame of 64 zero bits is idle and ignored. Any other frame with a bad CRC
+is dropped and sets ``stat_crc_err``. As examples, the NOP frame is
+``0x00_0000_00000000_44``, and TABLE with address 0x0123 and data 0x00ABCDEF
+has the CRC 0x53. A packet takes 240.9 ns. Loading one table into all four
+phases takes 256 packets (about 61.7 us), and a separate table per phase
+1,024 packets (about 247 us). The fields and the effect word of each command
+are in the interface, section "Configuration".
+
+Scan
+----
+
+Every flop is a scan flop. ``scan_en`` is the scan enable of every flop and
+the test enable of every clock gate, so the gated registers shift too. No
+chain crosses a clock domain. Lengths as stitched in r1-route, which e1-eco
+keeps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``core_clk``
+     - 853 or 854 each, 6,827 in all
+   * - 8 to 11
+     - ``lane_clk0`` to ``lane_clk3``
+     - 409 each
+
+Latency
+-------
+
+Codes of a lane word reach ``dac_code`` 9 core cycles after the core reads
+the word from its lane buffer, after every lock. From a lane's pins the
+latency adds the word's age in the buffer, 2 to 31 core cycles, which the
+lanes' skew and phases set at lock (specification, section "Depth budget").
+With the lane phases unchanged it repeats after a relock, except that a
+pointer change inside the first synchronizer stage's aperture can move it by
+one core cycle.
+
+Table macro timing
+------------------
+
+The table macro ``fakeregfile_128x64`` has only a typical timing and power
+view, derated by 10% at SS and FF. The figures that rest on it are
+estimates: the macro read and write stages, the hold buffers on its read
+inputs, the macro power in the standby and full-load figures, and the 3 mW
+per macro assumed for the IR drop. No port path of the block passes through
+a macro, so the Liberty port arcs do not depend on the macro view.
 
 Hand-off views
 --------------
 
-The block is handed back with these views:
+``make views`` writes every view from the final layout into build/views, one
+corner per OpenROAD session, and the LEF and the Liberty models are kept in
+views/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
    * - View
      - Content
-   * - GDS
+   * - ``gayal_dpc.gds``
      - The routed block. The 24 table macros have no layout in the kit and
        appear by their abstract only, so their layout must be merged at the
        chip level.
-   * - LEF
-     - The abstract, with signal pins on the edges above and supply pins on
-       M9. The block uses M1 to M9, so no chip routing passes over it.
-   * - Liberty
-     - Timing models for the ``func`` and ``shift`` modes at SS and FF.
-   * - Netlist
+   * - ``gayal_dpc.lef``
+     - The abstract: signal pins on the edges, supply pins on M9, M1 to M9
+       blocked. The five clock ports are marked ``USE CLOCK``.
+   * - ``gayal_dpc_func_SS.lib`` and so on
+     - Timing models for ``func`` and ``shift`` at SS, TT and FF.
+   * - ``gayal_dpc.v``
      - The final gate netlist with the scan chains stitched.
-   * - SPEF
-     - Parasitics of the routed block.
-   * - SDC
-     - The constraints of both modes, by clock and interface.
+   * - ``gayal_dpc.spef``
+     - Parasitics of the routed block. The flow extracts one RC corner, so
+       one file serves every timing corner.
+   * - ``gayal_dpc_func.sdc``, ``gayal_dpc_shift.sdc``
+     - The constraints of both modes as the timer read them.
 
-The Gray-bus report (bit-to-bit spread and source to first synchronizer) and
-the standby-power report go with them.
+Timing models
+~~~~~~~~~~~~~
 
-Estimates
----------
+Use the ``func`` models for functional timing and the ``shift`` models for
+scan shift, where ``scan_en`` is held high and has no arcs. Each model
+carries the block's insertion as clock tree arcs on its five clock pins and
+inside its port arcs, so the chip must time the block with its clocks
+propagated. With ideal clocks the port slacks of our read-back were wrong by
+up to 300 ps. Every data port's arcs relate to the clock of the registers
+behind it: ``lane_dataN`` to ``lane_clkN``, ``mute``, ``dac_*`` and
+``stat_*`` to ``core_clk``, the scan ports to their chain's clock, and
+``scan_en`` in ``func`` to all five. The models are written without the port
+driver, so an input arc starts from the edge at the pin and the chip's own
+driver and wire come on top. The reset ports have setup arcs to the clocks
+of their synchronizers, and the chip should time them as asynchronous,
+because the block meets their 850 ps bound inside.
 
-The table macro has only a typical timing and power view. It is derated by
-10% at SS and FF, and the figures that rest on it are estimates: the E4 read
-stage, the half-cycle macro write, the hold buffers on the macro read inputs,
-the Liberty arcs through those paths, the macro power in the standby and
-full-load figures, and the 3 mW per macro assumed for the IR drop. The
-outline of about 27,000 um2 (208 x 130 um) is an estimate until the first
-synthesis sets it, and so is the standby figure until the power run with the
-workload activity.
+Each model was read back in OpenSTA in a wrapper with the block's port
+constraints, and its port slacks were compared with the flat block's
+(``scripts/timing_model_check.tcl``, from ``make views``). On e1-eco the
+model shows more slack than the flat block by up to the figures below, and a
+negative figure means less slack at every port of the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``dac_*``, ``stat_*``
+     - -5.8 ps
+     - +0.1 ps
+     - +51.5 ps
+     - +28.9 ps
+   * - ``lane_dataN``
+     - +10.7 ps
+     - +6.3 ps
+     - +9.7 ps
+     - +6.0 ps
+   * - ``mute``
+     - +16.8 ps
+     - +10.3 ps
+     - +17.0 ps
+     - +10.5 ps
+   * - Scan ports, ``shift``
+     - +20.6 ps
+     - +12.3 ps
+     - +51.6 ps
+     - +25.4 ps
+
+The outputs are pessimistic for setup by up to 9.5 ps at SS. The differences
+come from the Liberty format. An arc holds one delay, taken from the late
+analysis, so a hold check at the chip sees the late clock to output. The
+setup and hold arcs of the inputs take the capture clock's insertion from the
+other side of the 5% derate. The chip must allow these figures as margin,
+above all the hold margin on ``dac_code``, ``dac_frame`` and ``stat_*``, or
+time those paths against the flat netlist and SPEF.
+
+Reports
+-------
+
+The Gray-bus report (doc/gray_bus_report.rst, ``make gray-bus-report``)
+gives the bit-to-bit spread and the delay from source to first synchronizer
+stage of every pointer bit at SS and FF. The standby-power report
+(doc/standby_power_report.rst, ``make standby-power-report``) gives the
+standby and full-load power and where the standby power goes. Both name the
+run and commit of the layout they were made from.

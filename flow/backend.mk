@@ -29,7 +29,7 @@ FINAL_CHECKS = \
 	"four-state reset|scripts/fourstate_sim.sh" \
 	"latency|python3 scripts/latency.py"
 
-signoff: eco
+signoff: eco views
 	@failed=""; \
 	signoff run signoff/gayal_dpc.toml --out $(SIGNOFF_OUT) || failed="$$failed sign-off,"; \
 	for check in $(FINAL_CHECKS); do \

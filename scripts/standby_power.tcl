@@ -97,3 +97,117 @@ puts "annotated $annotated ports and pins"
 
 # power
 report_power -digits 6 > $::env(OUTPUT)
+if {![info exists ::env(GROUPS_OUTPUT)]} {
+    exit
+}
+
+# Clock branch of a net: the clock port at its root, or the clock gate it comes through. Clock
+# buffers and inverters on the way take the branch of the net they drive.
+set branches [dict create]
+set tree_cells [dict create]
+proc branch {net} {
+    global branches tree_cells
+    set name [$net getName]
+    if {[dict exists $branches $name]} {
+        return [dict get $branches $name]
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            dict set branches $name [$bterm getName]
+            return [$bterm getName]
+        }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        fail "clock net $name has no driver"
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} {
+        set found [expr {[string match u_chan_gate_* [$inst getName]] ? "channel gate" : "write gate"}]
+        if {![string match u_chan_gate_* [$inst getName]] && ![string match u_write_gate_* [$inst getName]]} {
+            fail "clock gate [$inst getName] is neither a channel nor a write gate"
+        }
+    } elseif {[regexp {^(BUF|INV|CLKBUF|HB)} $cell]} {
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq ""} {
+            fail "clock cell [$inst getName] has no input"
+        }
+        set found [branch $input]
+        dict set tree_cells [$inst getName] $found
+    } else {
+        fail "clock net $name is driven by [$inst getName] ($cell)"
+    }
+    dict set branches $name $found
+    return $found
+}
+
+# Group of every standard cell: its clock tree branch, the branch that clocks a register, or logic
+set groups [dict create]
+set register_cell {^(SDF|DFF|ASYNC_DFF|DHL|DLL)}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match CORE* [$master getType]]} {
+        continue
+    }
+    set cell [$master getName]
+    if {[string match ICG* $cell]} {
+        dict set groups [$inst getName] "tree core_clk"
+    } elseif {[regexp $register_cell $cell]} {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            fail "register [$inst getName] has no clock net"
+        }
+        dict set groups [$inst getName] "registers [branch [$clock getNet]]"
+    }
+}
+dict for {name found} $tree_cells {
+    dict set groups $name "tree $found"
+}
+
+# power by group, with the four lane clocks as one domain
+set scene [sta::cmd_scene]
+set sums [dict create]
+foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    set odb_inst [sta::sta_to_db_inst $inst]
+    if {$odb_inst eq "NULL" || $odb_inst eq ""} {
+        fail "no database instance for $name"
+    }
+    set master [$odb_inst getMaster]
+    if {[$master isBlock]} {
+        set group "macros"
+    } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP} || ![string match CORE* [$master getType]]} {
+        set group "fill and taps"
+    } elseif {[dict exists $groups [$odb_inst getName]]} {
+        set group [dict get $groups [$odb_inst getName]]
+    } else {
+        set group "logic"
+    }
+    regsub {lane_clk\d} $group lane_clk group
+    set figures [sta::instance_power $inst $scene]
+    if {[llength $figures] != 4} {
+        fail "no power for $name"
+    }
+    set previous [expr {[dict exists $sums $group] ? [dict get $sums $group] : {0 0 0 0 0}}]
+    set updated [list [expr {[lindex $previous 0] + 1}]]
+    foreach sum [lrange $previous 1 end] figure $figures {
+        lappend updated [expr {$sum + $figure}]
+    }
+    dict set sums $group $updated
+}
+set out [open $::env(GROUPS_OUTPUT) w]
+dict for {group figures} $sums {
+    puts $out [join [list $group {*}$figures] "\t"]
+}
+close $out

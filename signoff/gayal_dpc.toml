@@ -64,3 +64,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties the scan outputs low"
+
+# hand-off views kept in the repository, rebuilt by make views
+[[rebuilt]]
+committed = "views/gayal_dpc.lef"
+built = "build/views/gayal_dpc.lef"
+
+[[rebuilt]]
+committed = "views/gayal_dpc_*.lib"
+built = "build/views/gayal_dpc_*.lib"
