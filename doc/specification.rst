@@ -912,11 +912,74 @@ Power grid
 ----------
 
 Signals route on M1 to M7. M8 and M9 carry the supply from above, and the
-block's supply pins are on M9. The grid has M1 and M2 rails on the cell rows,
-M5 and M6 straps, and M8 and M9 straps, with a grid on M5 over each macro's
-M4 supply pins. Static IR drop must stay under 2.5% per rail, with 3 mW in
-each macro (72 mW for the 24). This is the block's own share. The chip's grid
-above M9 adds its own drop.
+block's supply pins are the M9 straps. Static IR drop must stay under 2.5% per
+rail (17.5 mV at 0.7 V), with 3 mW in each macro. This is the block's own
+share. The chip's grid above M9 adds its own drop. We design for about 2%,
+because routing, hold buffers and ECO cells add current after the grid is
+judged.
+
+Each rail carries about 145 mA at full workload. The 24 macros take 103 mA
+(4.3 mA each, drawn from their M4 supply bars over 8.4 by 33.6 um), and the
+standard cells 42 mA (29 mW in s1-signoff), spread over the core at about
+1.4 mA per 1,000 um2. So the macros set the grid. Every connection joins two
+adjacent layers, because a stack from M5 to M8 would need M6 and M7 pads as
+large as the M8 strap, and M6 and M7 allow at most 0.544 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Connects down to
+   * - M9 (pins)
+     - vertical
+     - 1.6 um
+     - 10.8 um, 20 straps
+     - M8 at every crossing, cut pitch 0.114 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um, 13 straps
+     - M7 at every crossing
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.4 um, 41 straps
+     - M6 at every crossing, cut pitch 0.078 um
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - M5 at every crossing
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - M2 rails at every crossing
+   * - M5 over each macro
+     - vertical
+     - 0.216 um
+     - 1.44 um, 5 straps
+     - the macro's M4 bars
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um, on the cell rows
+     - M1 to M2
+
+A macro's current rises from its M4 bars through about 30 V5 sites into the
+six M6 straps of each net that cross it, runs at most 2.7 um along M6 to one
+of the M7 straps over it (the 5.4 um M7 pitch puts at least one of each net
+over every 8.4 um macro), then at most 5.4 um up M7 to an M8 strap and at
+most 5.4 um along M8 to an M9 strap. At 0.38 to 0.46 ohm a square and 6 to
+12 ohm a cut, this path drops about 5 mV for a lone macro, 0.7%. Each M7
+strap with its spacing takes about 9 of the 84 M7 tracks in each 5.4 um, 21%
+of M7, where routing used 1.4% in r1-route. The M8 and M9 straps cover 30% of
+their layers, which carry no signals. Run pg1-grid-m7 measured 0.77% on VDD
+and 1.33% on VSS with sign-off's drop check, on the routed cells and power of
+r1-route.
 
 Clock tree and standby power
 ----------------------------

@@ -131,6 +131,18 @@ better, with every lane clock met.
      - not measured
      - 68,811
      - 56.2%
+   * - pg1-grid-m7
+     - Power grid on r1-route's cells
+     - 2, cb4cd51
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - grid markers 0
+     - as r1
+     - as r1
+     - as r1
 
 Cell area counts the standard cells with the 6,254 tap and end cells, and the
 cell count leaves those out. Utilization is over the core with the 24 macros.
@@ -149,8 +161,9 @@ Runs that decided something have their own record: the cause of the only miss
 without the routability mode (p3-place-taps2-norout), the CI flow's time and
 checks (ci1-gp-taps2), the stock and the balanced clock tree (c1-cts-stock,
 c2-cts-balanced), global and detailed routing (g1-groute, r1-route) and the
-first full sign-off run (s1-signoff), and the ECO round on its layout
-(e1-eco). routed_layout.png shows the GDS of
+first full sign-off run (s1-signoff), the ECO round on its layout
+(e1-eco), and the power grid that joins adjacent layers only, with its drop
+of 0.77% and 1.33% (pg1-grid-m7). routed_layout.png shows the GDS of
 r1-route.
 
 ``make image`` draws the placed design into placed_layout.png, here from
