@@ -37,7 +37,8 @@
     "timescale": "1ps/1ps",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=skew", "+test=resets", "+test=lane_stop", "+test=config",
-                 "+test=table_rw", "+test=mute", "+test=parity", "+test=slip", "+test=standby"]
+                 "+test=table_rw", "+test=mute", "+test=parity", "+test=slip", "+test=standby",
+                 "+test=fault_edges"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/gayal_dpc_model_pkg.sv",

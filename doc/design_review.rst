@@ -9,9 +9,8 @@ changed plan. Rows R14 to R20 come from a review of the plan as changed for
 two taps, the carry-save datapath and the exact lock, reset and
 configuration edges. The fix column says what the design does now, as
 defined in "GAYAL-DPC interface" and "GAYAL-DPC specification", and says so
-where a row needed no change or its fix is not built. "Planned" marks a test
-or run that does not exist yet. Every bench run named here passes on the
-full RTL at ``TAPS`` = 2.
+where a row needed no change or its fix is not built. Every bench run named
+here passes on the full RTL at ``TAPS`` = 2.
 
 .. list-table::
    :header-rows: 1
@@ -185,14 +184,25 @@ full RTL at ``TAPS`` = 2.
        of the word concerned or from the reset edges. Every lane whose fault
        drops lock at the same edge gets its bit. ``stat_locked`` falls at the
        third edge of a core reset.
-     - Bounds only. Lock must fall within 12 edges of the read of the faulty
-       word or of the reset, each fault bit must be set within such
-       a window and never without a cause, the faulty word and the word
-       before it must not reach the port, and after a core reset lock must
-       fall and the flags clear within bounds. ``+test=skew`` resets all four
-       lanes at once while locked and requires all four bits.
-       ``+test=resets`` checks the missing-lane fault at its exact edge.
-       Planned: exact-edge checks for the other causes.
+     - ``+test=fault_edges`` places every lane edge half a core cycle from
+       the core edges, so each cause has a single edge. Lock must fall at
+       the table's edge ``L`` for a lane reset, a marker set at frame
+       position 20, a marker missing at position 0, a pointer that steps
+       twice in one core cycle, an underflow from a stopped clock and an
+       overflow from a lane run early past its budget. The lane's bit must
+       rise at ``L + 1`` and no other bit may rise. The port must show codes
+       through ``L + 1`` and ``8'h80`` from ``L + 2``, where ``stat_muted``
+       rises. A misplaced marker on lane 2 and a reset of lane 1 that both
+       give ``L`` must set both bits, while a reset first sampled one edge
+       later than such a marker fault must leave its own bit clear. Every
+       other run checks each lock fall the same way, with the edge computed from the lane edge times, and allows the
+       next edge too only where a lane edge meets a core edge. In every run
+       ``stat_locked`` must fall, ``stat_muted`` rise and the flags clear at
+       the third edge of a core reset, not before, with codes through that
+       edge and ``8'h80`` from the fourth. ``+test=resets`` checks the
+       missing-lane fault at its exact edge. Not checked: the missing-lane
+       bit set again every 288 cycles, which a sticky bit cannot show
+       unless it is cleared in between.
    * - R16
      - Minor
      - The interface said that a relock with more than 4 words of skew
@@ -232,9 +242,19 @@ full RTL at ``TAPS`` = 2.
      - ``+test=lane_stop``: a late lane reset on each lane, with the
        clock stopped after one edge and restarted after the hold, must keep
        lock down until the lane's next marker and relock with the same
-       latency. It picks write counts that the compare sees as a jump, so
-       the blind spot itself is not exercised. ``+test=slip`` covers the
-       marker check on a lane shifted by one word.
+       latency. It runs first at write counts that the compare sees as a
+       jump, then with the lane side clearing its count from 15 and from 14
+       on every lane, where lock must fall at the port reset's edge with the
+       lane's bit. A reset pulse on each lane that spans one lane edge and
+       no core edge, again from 15 and from 14, must drop lock at the
+       second core edge after the lane side applies it, with the lane's
+       bit, and no lock may rise until 32 cycles after the applied reset
+       ends. Every word at the port is compared with the model, so a stale
+       entry read as a word fails. The RTL without the applied-reset
+       synchronizer fails both parts. A count of 14 caught in the middle of
+       its change cannot occur in the zero-delay RTL simulation, so there the clear
+       from 14 is always a jump. ``+test=slip`` covers the marker check on
+       a lane shifted by one word.
    * - R19
      - Minor
      - No minimum width was given for ``rst_core_n``, so a low pulse of 0.4
@@ -242,7 +262,16 @@ full RTL at ``TAPS`` = 2.
      - The interface requires ``rst_core_n`` low across at least two rising
        edges of ``core_clk`` with the clock running. A shorter pulse may be
        ignored or taken.
-     - None yet. The bench holds the reset for 5 and 9 cycles.
+     - ``+test=resets``: ``rst_core_n`` low across exactly two rising
+       edges, once while locked and once with lanes 0 and 1 showing no
+       marker. The reset must act at the third edge as in R15, and the
+       missing-lane bits must rise 289 edges after the fourth, the edge at
+       which the core leaves reset. The ``mute`` pin is pulsed so that it
+       is first sampled at the edge after that. The other core resets in
+       the bench span 5 to 10 edges. Not checked: a pulse across fewer than
+       two edges, which may be ignored or taken, and any effect of that pin
+       pulse, which cannot show at the ports while the block searches for
+       lock.
    * - R20
      - Minor
      - "Read while locked" was unclear at the lock edges, for frame 0 at lock
@@ -252,6 +281,29 @@ full RTL at ``TAPS`` = 2.
        frame whose last word is taken at the edge where lock falls is
        discarded without an error, and one taken an edge earlier counts and
        is carried out, even when that last word is the faulty one.
-     - Planned: a packet in frame 0 at lock and frames cut on and just after
-       their last word. The bench injects no fault within 64 cycles after
-       a packet.
+     - ``+test=resets``: after a core reset a MUTE packet that clears the
+       mute bit waits in every frame, so frame 0 of the next lock carries
+       it and must unmute the port with word ``e + 5`` at ``G(e) + 13``.
+       ``+test=fault_edges``: a LEVEL packet whose frame loses lock through
+       a misplaced marker at ``G(e) - 1`` (lane 1), ``G(e)`` (lane 2),
+       ``G(e) + 1`` (lane 3) and ``G(e) + 2`` (lane 0's word ``e`` itself).
+       The first two must be discarded and the last two carried out, as the
+       codes after the relock show, and none may set ``stat_crc_err``.
+       Elsewhere the bench injects no fault within 64 cycles after a
+       packet. Not checked: a frame whose last bit is stale after an
+       underflow on lane 0's word ``e``.
+
+Surviving mutant
+----------------
+
+The mutant run keeps one survivor: the enable of the channel gate of channel
+1 stuck at 1, so that the channel's slots stay clocked while the block is
+muted. Nothing at the ports depends on it, because the valid tag hides every
+word whose pipeline ran while muted. The specification's rule for a muted
+block (every channel and write gate closed) can only be seen inside the
+design, in the gated clock edges or the table reads of each channel, and
+the bench may only watch the ports. A copy of the RTL with that gate tied
+open passes ``+test=standby`` and ``+test=mute``. The standby power figure
+would rise by about one channel's clock power, which stays under the 15%
+limit, so the standby check does not catch it either. The mutant stays a
+listed survivor (29 of 30 over all modules, 20 of 20 in the control logic).

@@ -11,6 +11,8 @@ module gayal_dpc_tb;
   localparam longint LANE_ORIGIN_PS = 3000;
   localparam longint DRIVE_DELAY_PS = 1500;
   localparam longint PIN_DELAY_PS = 100;
+  localparam longint DOUBLE_EDGE_PS = 110;
+  localparam longint UNSEEN_PULSE_PS = 40;
   localparam int FLAG_BOUND = 12;
   localparam int FLAG_LAG = 4;
   localparam int MUTE_BOUND = 8;
@@ -165,11 +167,39 @@ module gayal_dpc_tb;
   real wander_step_ps = 30.0;
   int lane_delay[LANES] = '{0, 0, 0, 0};
   bit lane_running[LANES] = '{1, 1, 1, 1};
+  bit double_edge[LANES] = '{0, 0, 0, 0};
   longint lane_edge[LANES] = '{-1, -1, -1, -1};
   int edges_since_release[LANES] = '{0, 0, 0, 0};
 
   // words written since the lane side last left reset, which is the buffer's write count
   longint written_run[LANES] = '{0, 0, 0, 0};
+
+  // The lane side as the buffer has it: its reset synchronizer on the lane clock and its write
+  // count after each lane edge. The buffer keeps writing for two lane edges after the port
+  // reset falls and applies the reset late when the clock stops inside it.
+  bit side_first[LANES] = '{0, 0, 0, 0};
+  bit side_released[LANES] = '{0, 0, 0, 0};
+  bit side_clearing[LANES] = '{0, 0, 0, 0};
+  int side_count[LANES] = '{0, 0, 0, 0};
+  int side_cleared_from[LANES] = '{-1, -1, -1, -1};
+  longint side_applied_ps[LANES] = '{-1, -1, -1, -1};
+  longint side_released_ps[LANES] = '{-1, -1, -1, -1};
+  longint count_times[LANES][$];
+  int count_values[LANES][$];
+
+  // a port reset that changed on a lane edge leaves the lane side's state unknown to the bench
+  bit side_unsure[LANES] = '{0, 0, 0, 0};
+  longint rst_change_ps[LANES] = '{-1, -1, -1, -1};
+  longint rst_fall_ps[LANES] = '{-1, -1, -1, -1};
+  longint rst_rise_ps[LANES] = '{-1, -1, -1, -1};
+
+  function automatic void set_lane_reset(int lane, logic value);
+    if (lane_rst_n[lane] === value) return;
+    lane_rst_n[lane] = value;
+    rst_change_ps[lane] = $time;
+    if (value) rst_rise_ps[lane] = $time;
+    else rst_fall_ps[lane] = $time;
+  endfunction
 
   // Words sampled by real rising edges are counted per lane, so a stopped clock shifts the
   // position of every later word, as it does in the lane buffer.
@@ -187,6 +217,9 @@ module gayal_dpc_tb;
   // host words of a lane whose marker bit is withheld, first and last index
   longint hidden_from[LANES] = '{-1, -1, -1, -1};
   longint hidden_until[LANES] = '{-2, -2, -2, -2};
+
+  // host words whose marker bit is inverted
+  bit marker_flips[longint];
 
   logic [63:0] frame_packets[longint];
   longint next_packet_frame = 0;
@@ -210,6 +243,7 @@ module gayal_dpc_tb;
       end
       if (symbol_override.exists(lane_key(index, n))) word[47:0] = symbol_override[lane_key(index, n)];
       word[48] = (index % FRAME_WORDS) == 0 && !(index >= hidden_from[n] && index <= hidden_until[n]);
+      if (marker_flips.exists(lane_key(index, n))) word[48] = !word[48];
       if (n == 0) begin
         if (frame_packets.exists(index / FRAME_WORDS)) begin
           word[49] = frame_packets[index/FRAME_WORDS][63-(index%FRAME_WORDS)];
@@ -230,11 +264,25 @@ module gayal_dpc_tb;
     return host_words[lane_key(index, lane)];
   endfunction
 
+  function automatic void lane_rising_edge(int lane, longint edge_time);
+    longint sample;
+    bit written;
+    if (!lane_rst_n[lane]) edges_since_release[lane] = 0;
+    else if (edges_since_release[lane] < 3) edges_since_release[lane]++;
+    written = lane_rst_n[lane] && edges_since_release[lane] >= 3;
+    written_run[lane] = written ? written_run[lane] + 1 : 0;
+    sample = lane_sample[lane];
+    sample_time[lane_key(sample, lane)] = edge_time;
+    sample_host[lane_key(sample, lane)] = driven_host[lane];
+    if (model != null) model.present(lane, sample, lane_data[lane], written);
+    lane_sample[lane] = sample + 1;
+    lane_side_edge(lane, sample, edge_time);
+    if (lane == 0 && written) lane0_sample(sample);
+  endfunction
+
   task automatic lane_process(int lane);
     longint edge_index;
     longint edge_time;
-    longint sample;
-    bit written;
     edge_index = 0;
     driven_host[lane] = -lane_delay[lane];
     lane_data[lane] = host_word(lane, driven_host[lane]);
@@ -244,21 +292,27 @@ module gayal_dpc_tb;
         wait_until(edge_time);
         if (lane_running[lane]) begin
           lane_clk[lane] = 1;
-          if (!lane_rst_n[lane]) edges_since_release[lane] = 0;
-          else if (edges_since_release[lane] < 3) edges_since_release[lane]++;
-          written = lane_rst_n[lane] && edges_since_release[lane] >= 3;
-          written_run[lane] = written ? written_run[lane] + 1 : 0;
-          sample = lane_sample[lane];
-          sample_time[lane_key(sample, lane)] = edge_time;
-          sample_host[lane_key(sample, lane)] = driven_host[lane];
-          if (model != null) model.present(lane, sample, lane_data[lane], written);
-          lane_sample[lane] = sample + 1;
-          if (lane == 0 && written) lane0_sample(sample);
+          lane_rising_edge(lane, edge_time);
         end
         lane_edge[lane] = edge_index;
 
+        // A second rising edge shortly after the first writes the next host word too, so the lane
+        // moves one word earlier and its pointer steps twice within one core cycle.
+        if (lane_running[lane] && double_edge[lane]) begin
+          double_edge[lane] = 0;
+          wait_until(edge_time + DOUBLE_EDGE_PS);
+          lane_clk[lane] = 0;
+          lane_delay[lane] = lane_delay[lane] - 1;
+          driven_host[lane] = edge_index - lane_delay[lane];
+          lane_data[lane] = host_word(lane, driven_host[lane]);
+          wait_until(edge_time + 2 * DOUBLE_EDGE_PS);
+          lane_clk[lane] = 1;
+          lane_rising_edge(lane, edge_time + 2 * DOUBLE_EDGE_PS);
+        end
+
         // next word, then the falling edge
         wait_until(edge_time + DRIVE_DELAY_PS);
+        if (rst_change_ps[lane] == edge_time) side_unsure[lane] = 1;
         driven_host[lane] = edge_index + 1 - lane_delay[lane];
         lane_data[lane] = host_word(lane, driven_host[lane]);
         wait_until(edge_time + longint'(2.0 * period_ps));
@@ -383,6 +437,32 @@ module gayal_dpc_tb;
   bit live_samples[longint];
   bit shown_samples[longint];
 
+  // Exact lock fall. For every lane the bench keeps the earliest and latest edge at which the
+  // causes it has put on the lane drop lock, from the interface's table. The two differ only
+  // where a lane edge meets a core edge, inside the synchronizer's aperture.
+  bit exact_episode = 0;
+  longint exact_g0 = 0;
+  longint exact_next_edge = 0;
+  longint fall_early[LANES] = '{NEVER, NEVER, NEVER, NEVER};
+  longint fall_late[LANES] = '{NEVER, NEVER, NEVER, NEVER};
+  string fall_cause[LANES] = '{"", "", "", ""};
+  bit still_locked_reported = 0;
+  longint fallen_at = NEVER;
+  longint fallen_show_until = NEVER;
+  longint fallen_mute_edge = NEVER;
+  logic [3:0] fallen_lanes = 4'h0;
+  string fallen_cause[LANES] = '{"", "", "", ""};
+  bit fallen_certain[LANES] = '{0, 0, 0, 0};
+
+  // core reset: the edge after which rst_core_n fell, with the status seen one edge later
+  longint reset_edge = NEVER;
+  logic [FLAGS-1:0] reset_flags = '0;
+  logic reset_locked = 0;
+
+  // frames whose packet counts or is cut by a lock fall that the bench places on purpose
+  bit frame_verdict[longint];
+  bit frame0_packet_expected = 0;
+
   function automatic void flag_cause(int flag, longint may_from, longint must_from);
     flag_window_t window;
     window.flag = flag;
@@ -475,6 +555,10 @@ module gayal_dpc_tb;
       if (episode_samples[n] < 0) fail($sformatf("stat_locked rose before lane %0d showed its marker", n));
     end
     model.lock(episode_frame, episode_samples);
+    if (frame0_packet_expected && !frame_packets.exists(episode_frame)) begin
+      fail($sformatf("bench: frame 0 of this lock (host frame %0d) carries no packet", episode_frame));
+    end
+    frame0_packet_expected = 0;
     episodes++;
     episode_live = 1;
     config_live = 1;
@@ -487,6 +571,23 @@ module gayal_dpc_tb;
     mute_deadline = NEVER;
     lock_drop_deadline = NEVER;
     search_ends(port_edge);
+
+    // exact edges, from G(0) one edge before stat_locked rose
+    exact_episode = !beyond_budget;
+    for (int n = 0; n < LANES; n++) begin
+      if (side_unsure[n]) exact_episode = 0;
+      fall_early[n] = NEVER;
+      fall_late[n] = NEVER;
+      fall_cause[n] = "";
+    end
+    exact_g0 = port_edge - 1;
+    exact_next_edge = exact_g0;
+    still_locked_reported = 0;
+    fallen_at = NEVER;
+    fallen_show_until = NEVER;
+    for (int n = 0; n < LANES; n++) begin
+      for (longint q = episode_samples[n] + 8; q < lane_sample[n]; q++) overflow_check(n, q);
+    end
     if (beyond_budget) begin
       loss_expected = 1;
       lenient_cycle = port_edge;
@@ -544,11 +645,14 @@ module gayal_dpc_tb;
     longint position;
     frame_result_t result;
     longint read_edge;
+    longint frame;
     lane0_host_presented = sample_host[lane_key(sample, 0)];
-    if (!config_live) return;
+    if (!episode_live) return;
     position = sample - episode_samples[0];
     if (position < 0 || position % FRAME_WORDS != FRAME_WORDS - 1) return;
-    result = model.frame_end(episode_frame + position / FRAME_WORDS);
+    frame = episode_frame + position / FRAME_WORDS;
+    if (frame_verdict.exists(frame) ? !frame_verdict[frame] : !config_live) return;
+    result = model.frame_end(frame);
     if (result.kind == FRAME_IDLE) return;
     last_packet_cycle = cycle;
     read_edge = g_of(result.last_word);
@@ -563,6 +667,289 @@ module gayal_dpc_tb;
     end
   endfunction
 
+  // core edges
+
+  function automatic longint edge_at_or_after(longint time_ps);
+    longint n;
+    n = longint'($floor(real'(time_ps - CORE_ORIGIN_PS) / period_ps)) - 1;
+    while (core_time(n) < time_ps) n++;
+    return n;
+  endfunction
+
+  // edge at which a core_clk flop first holds a change made at a time, one later on a tie
+  function automatic void capture_edges(longint time_ps, output longint early, output longint late);
+    early = edge_at_or_after(time_ps);
+    late = core_time(early) == time_ps ? early + 1 : early;
+  endfunction
+
+  // Write count held by the second pointer stage after an edge, as the first stage took it at
+  // the edge before. The other value differs where a lane edge met that edge.
+  function automatic bit count_seen(int lane, longint at_edge, output int value, output int other);
+    longint limit;
+    limit = core_time(at_edge - 1);
+    value = -1;
+    other = -1;
+    for (int i = count_times[lane].size() - 1; i >= 0; i--) begin
+      if (count_times[lane][i] == limit) other = count_values[lane][i];
+      if (count_times[lane][i] < limit) begin
+        value = count_values[lane][i];
+        if (other < 0) other = value;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit is_jump(int later, int earlier);
+    return (later - earlier + 16) % 16 > 1;
+  endfunction
+
+  // exact lock fall
+
+  function automatic void predict(int lane, longint early, longint late, string cause);
+    if (!exact_episode || !episode_live) return;
+    if (early < fall_early[lane]) begin
+      fall_early[lane] = early;
+      fall_cause[lane] = cause;
+    end
+    if (late < fall_late[lane]) fall_late[lane] = late;
+  endfunction
+
+  function automatic longint earliest_fall();
+    longint found;
+    found = NEVER;
+    for (int n = 0; n < LANES; n++) if (fall_early[n] < found) found = fall_early[n];
+    return found;
+  endfunction
+
+  function automatic longint latest_fall();
+    longint found;
+    found = NEVER;
+    for (int n = 0; n < LANES; n++) if (fall_late[n] < found) found = fall_late[n];
+    return found;
+  endfunction
+
+  // last port edge that shows codes in the episode, at the earliest or the latest
+  function automatic longint show_limit(bit latest);
+    longint limit;
+    if (fallen_show_until != NEVER) return fallen_show_until;
+    limit = latest ? latest_fall() : earliest_fall();
+    if (limit != NEVER) limit = limit + 1;
+    if (reset_edge != NEVER && reset_edge + 3 < limit) limit = reset_edge + 3;
+    return limit;
+  endfunction
+
+  // The write of a sample shows as written from v = c + 1. It overwrites the word eight samples
+  // before, and when that word is taken at r with v no later than r + 2, lock falls at v + 2.
+  function automatic void overflow_check(int lane, longint sample);
+    longint word;
+    longint read_edge;
+    longint early;
+    longint late;
+    if (!exact_episode || !episode_live) return;
+    word = sample - 8 - episode_samples[lane];
+    if (word < 0) return;
+    read_edge = exact_g0 + 4 * word + lane;
+    capture_edges(sample_time[lane_key(sample, lane)], early, late);
+    if (early + 1 <= read_edge + 2) predict(lane, early + 3, late + 1 <= read_edge + 2 ? late + 3 : NEVER, "overflow");
+  endfunction
+
+  function automatic void lane_side_edge(int lane, longint sample, longint edge_time);
+    bit applied_before;
+    bit applied_after;
+    longint early;
+    longint late;
+    applied_before = !side_released[lane];
+    applied_after = !side_first[lane];
+    if (applied_before && !side_clearing[lane]) side_cleared_from[lane] = side_count[lane];
+    side_clearing[lane] = applied_before;
+    side_count[lane] = applied_before ? 0 : (side_count[lane] + 1) % 16;
+    side_released[lane] = side_first[lane];
+    side_first[lane] = lane_rst_n[lane];
+    count_times[lane].push_back(edge_time);
+    count_values[lane].push_back(side_count[lane]);
+    if (count_times[lane].size() > 64) begin
+      void'(count_times[lane].pop_front());
+      void'(count_values[lane].pop_front());
+    end
+
+    // The core holds the lane from the second core edge after the applied reset rises, so lock
+    // falls one edge later, as for the port's reset.
+    if (!applied_before && applied_after) begin
+      side_applied_ps[lane] = edge_time;
+      capture_edges(edge_time, early, late);
+      predict(lane, early + 2, late + 2, "applied lane reset");
+    end
+    if (applied_before && !applied_after) side_released_ps[lane] = edge_time;
+    if (!applied_before) overflow_check(lane, sample);
+  endfunction
+
+  // causes seen at one core edge of a locked episode
+  function automatic void judge_edge(longint at_edge);
+    int lane;
+    longint word;
+    longint sample;
+    longint early;
+    longint late;
+    logic [49:0] data;
+    int now_value;
+    int now_other;
+    int before_value;
+    int before_other;
+    bit some_jump;
+    bit every_jump;
+
+    // the word taken at this edge, underflow and marker position
+    lane = int'((at_edge - exact_g0) % 4);
+    word = (at_edge - exact_g0) / 4;
+    sample = episode_samples[lane] + word;
+    if (sample >= lane_sample[lane]) begin
+      predict(lane, at_edge + 2, at_edge + 2, "underflow");
+    end else begin
+      capture_edges(sample_time[lane_key(sample, lane)], early, late);
+      if (early >= at_edge) predict(lane, at_edge + 2, at_edge + 2, "underflow");
+      else if (late >= at_edge) predict(lane, at_edge + 2, NEVER, "underflow");
+      void'(model.lane_word(lane, sample, data));
+      if (data[48] != (word % FRAME_WORDS == 0)) predict(lane, at_edge + 2, at_edge + 2, "misplaced marker");
+    end
+
+    for (int n = 0; n < LANES; n++) begin
+      // pointer jump
+      if (count_seen(n, at_edge, now_value, now_other) && count_seen(n, at_edge - 1, before_value, before_other)) begin
+        every_jump = is_jump(now_value, before_value) && is_jump(now_other, before_other) &&
+                     is_jump(now_value, before_other) && is_jump(now_other, before_value);
+        some_jump = is_jump(now_value, before_value) || is_jump(now_other, before_other) ||
+                    is_jump(now_value, before_other) || is_jump(now_other, before_value);
+        if (every_jump) predict(n, at_edge + 1, at_edge + 1, "pointer jump");
+        else if (some_jump) predict(n, at_edge + 1, NEVER, "pointer jump");
+      end
+
+      // port reset first sampled at this edge
+      if (rst_fall_ps[n] >= 0) begin
+        capture_edges(rst_fall_ps[n], early, late);
+        if (early == at_edge && (rst_rise_ps[n] < rst_fall_ps[n] || rst_rise_ps[n] > core_time(at_edge))) begin
+          predict(n, early + 2, late + 2, "lane reset");
+        end
+      end
+    end
+  endfunction
+
+  function automatic void exact_edges();
+    longint latest;
+    while (exact_episode && episode_live && exact_next_edge <= cycle) begin
+      judge_edge(exact_next_edge);
+      exact_next_edge++;
+    end
+
+    // lock must be down by the latest edge that its causes give
+    latest = latest_fall();
+    if (exact_episode && episode_live && latest != NEVER && cycle > latest + 1 && stat_locked === 1'b1 &&
+        !still_locked_reported) begin
+      still_locked_reported = 1;
+      fail($sformatf("stat_locked still high at edge %0d, lock must fall at %0d (%s)", cycle, latest,
+                     causes_at(latest)));
+    end
+  endfunction
+
+  function automatic string causes_at(longint at_edge);
+    string text;
+    text = "";
+    for (int n = 0; n < LANES; n++) begin
+      if (fall_early[n] <= at_edge && at_edge <= fall_late[n]) begin
+        text = {text, text == "" ? "" : ", ", $sformatf("%s on lane %0d", fall_cause[n], n)};
+      end
+    end
+    return text == "" ? "no cause" : text;
+  endfunction
+
+  // stat_locked was first seen low at this edge
+  function automatic void exact_fall(longint seen_edge);
+    longint lock_edge;
+    longint earliest;
+    longint latest;
+    logic [3:0] flags_before;
+    logic [3:0] flags_after;
+    bit certain;
+    bit possible;
+    lock_edge = seen_edge - 1;
+    earliest = earliest_fall();
+    latest = latest_fall();
+    fallen_at = lock_edge;
+    fallen_lanes = 4'h0;
+    for (int n = 0; n < LANES; n++) begin
+      fallen_cause[n] = "";
+      fallen_certain[n] = 0;
+    end
+    if (!exact_episode) return;
+
+    // core reset, checked with the reset
+    if (reset_edge != NEVER && seen_edge == reset_edge + 3 && (earliest == NEVER || earliest + 1 >= seen_edge)) begin
+      note($sformatf("lock fell at edge %0d by the core reset", seen_edge));
+      fallen_show_until = reset_edge + 3;
+      return;
+    end
+
+    if (earliest == NEVER) begin
+      fail($sformatf("lock fell at edge %0d with no lane cause", lock_edge));
+    end else if (lock_edge < earliest || lock_edge > latest) begin
+      fail($sformatf("lock fell at edge %0d, the interface gives %0d (%s)", lock_edge, earliest, causes_at(earliest)));
+    end
+    flags_before = flag_samples.exists(lock_edge) ? flag_samples[lock_edge][3:0] : 4'h0;
+    flags_after = stat_lane_fault;
+    for (int n = 0; n < LANES; n++) begin
+      certain = fall_early[n] == lock_edge && fall_late[n] == lock_edge;
+      possible = fall_early[n] <= lock_edge && lock_edge <= fall_late[n];
+      if (flags_after[n] === 1'b1 && flags_before[n] !== 1'b1) begin
+        fallen_lanes[n] = 1;
+        if (possible) flag_cause(n, seen_edge, seen_edge);
+        else fail($sformatf("stat_lane_fault[%0d] set at edge %0d, its lane had no cause at lock edge %0d", n, seen_edge, lock_edge));
+      end else if (certain && flags_before[n] !== 1'b1) begin
+        fail($sformatf("stat_lane_fault[%0d] not set at edge %0d for its %s", n, seen_edge, fall_cause[n]));
+      end
+      if (possible) begin
+        fallen_cause[n] = fall_cause[n];
+        fallen_certain[n] = certain;
+      end
+    end
+    if (muted_samples.exists(lock_edge) && muted_samples[lock_edge] === 1'b0 && stat_muted !== 1'b0) begin
+      fail($sformatf("stat_muted rose at edge %0d, one edge after stat_locked fell", seen_edge));
+    end
+    note($sformatf("lock fell at edge %0d, bits %b: %s", lock_edge, fallen_lanes, causes_at(lock_edge)));
+    fallen_show_until = seen_edge;
+    fallen_mute_edge = seen_edge + 1;
+    if (mute_deadline > seen_edge + 1) mute_deadline = seen_edge + 1;
+    if (last_locked_word > 4 * FRAME_WORDS * episode_frame + (lock_edge - 1 - exact_g0)) begin
+      last_locked_word = 4 * FRAME_WORDS * episode_frame + (lock_edge - 1 - exact_g0);
+    end
+  endfunction
+
+  // status and port around a lock fall and a core reset
+  function automatic void exact_after();
+    if (cycle == fallen_mute_edge) begin
+      if (stat_muted !== 1'b1) fail($sformatf("stat_muted low at edge %0d, two edges after lock fell", cycle));
+      if (dac_code !== MUTE_WORD || dac_frame !== 1'b0) fail($sformatf("port not muted at edge %0d, two edges after lock fell", cycle));
+      fallen_mute_edge = NEVER;
+    end
+    if (reset_edge == NEVER) return;
+    if (cycle == reset_edge + 1) begin
+      reset_flags = {stat_parity_err, stat_crc_err, stat_lane_fault};
+      reset_locked = stat_locked;
+    end else if (cycle == reset_edge + 2) begin
+      if (reset_locked === 1'b1 && stat_locked !== 1'b1) fail("stat_locked fell at the second edge of a core reset");
+      if (({stat_parity_err, stat_crc_err, stat_lane_fault} & reset_flags) !== reset_flags) begin
+        fail("status flags cleared at the second edge of a core reset");
+      end
+    end else if (cycle == reset_edge + 3) begin
+      if (stat_locked !== 1'b0 || stat_muted !== 1'b1 || {stat_parity_err, stat_crc_err, stat_lane_fault} !== '0) begin
+        fail($sformatf("third edge of a core reset: stat_locked %b, stat_muted %b, flags %b", stat_locked, stat_muted,
+                       {stat_parity_err, stat_crc_err, stat_lane_fault}));
+      end
+    end else if (cycle == reset_edge + 4) begin
+      if (dac_code !== MUTE_WORD || dac_frame !== 1'b0) fail("port not muted at the fourth edge of a core reset");
+      reset_edge = NEVER;
+    end
+  endfunction
+
   // port checks
 
   function automatic void expectation(longint port_edge, longint s, bit known, output bit allowed,
@@ -570,6 +957,14 @@ module gayal_dpc_tb;
     int shown;
     longint relative;
     relative = s - 4 * FRAME_WORDS * episode_frame;
+
+    // up to the port edge after lock falls, the exact edges decide
+    if (exact_episode && (episode_live || port_edge <= fallen_show_until)) begin
+      shown = model.word_shown(s, 4 * FRAME_WORDS * episode_frame, NEVER);
+      allowed = shown != 0 && port_edge <= show_limit(1);
+      required = shown == 1 && known && relative >= FIRST_WORD_REQUIRED && port_edge <= show_limit(0);
+      return;
+    end
     shown = model.word_shown(s, 4 * FRAME_WORDS * episode_frame, last_locked_word);
     allowed = shown != 0 && port_edge < mute_deadline;
     required = shown == 1 && episode_live && known && port_edge < lenient_cycle && s < lenient_word &&
@@ -609,6 +1004,11 @@ module gayal_dpc_tb;
     align_word = best;
     align_cycle = port_edge;
     model.align(port_edge - PORT_DELAY - best);
+    if (port_edge - PORT_DELAY - best != episode_lock_cycle - 1 - 4 * FRAME_WORDS * episode_frame) begin
+      fail($sformatf("word %0d shown at edge %0d, lock rose at G(0) = %0d, so G(s) + 8 is edge %0d",
+                     best - 4 * FRAME_WORDS * episode_frame, port_edge, episode_lock_cycle - 1,
+                     episode_lock_cycle - 1 + best - 4 * FRAME_WORDS * episode_frame + PORT_DELAY));
+    end
 
     // first word after a lock that nothing else muted
     if (model.mute_clear(port_edge - (best - 4 * FRAME_WORDS * episode_frame) + 1) == 1) begin
@@ -747,13 +1147,15 @@ module gayal_dpc_tb;
                dac_code);
     end
     if (checking && !finished) begin
-      if (stat_locked === 1'b1 && !locked_seen) begin
-        start_episode(cycle);
-      end else if (stat_locked !== 1'b1 && locked_seen) begin
+      if (stat_locked === 1'b1 && !locked_seen) start_episode(cycle);
+      exact_edges();
+      if (stat_locked !== 1'b1 && locked_seen) begin
         if (!loss_expected) fail("stat_locked fell with no cause");
         if (overrun_lane >= 0) flag_cause(overrun_lane, cycle - FLAG_BOUND, cycle + FLAG_BOUND);
+        exact_fall(cycle);
         end_episode(cycle);
       end
+      exact_after();
       locked_seen = stat_locked === 1'b1;
       if (locked_seen && cycle >= lock_drop_deadline) begin
         fail("stat_locked still high after a lane fault");
@@ -810,12 +1212,12 @@ module gayal_dpc_tb;
   // resets and lanes come up first, then the core
   task automatic power_up();
     rst_core_n = 0;
-    lane_rst_n = 4'h0;
+    for (int n = 0; n < LANES; n++) set_lane_reset(n, 0);
     cycles(6);
     checking = 1;
     cycles(13);
     after_edge();
-    lane_rst_n = 4'hF;
+    for (int n = 0; n < LANES; n++) set_lane_reset(n, 1);
     cycles(40);
     after_edge();
     rst_core_n = 1;
@@ -830,6 +1232,7 @@ module gayal_dpc_tb;
     pin_level = mute;
     after_edge();
     rst_core_n = 0;
+    reset_edge = cycle;
     core_held = 1;
     time_fault(cycle + 1);
     lock_drop_deadline = cycle + 1 + FLAG_BOUND;
@@ -857,7 +1260,7 @@ module gayal_dpc_tb;
     longint edge_index;
     guard_packets();
     after_edge();
-    lane_rst_n[lane] = 0;
+    set_lane_reset(lane, 0);
     if (episode_live) flag_cause(lane, cycle + 1, cycle + 1 + FLAG_BOUND);
     time_fault(cycle + 1);
     lock_hold_until = NEVER;
@@ -870,7 +1273,7 @@ module gayal_dpc_tb;
       end
     end
     clear_of_core_edge();
-    lane_rst_n[lane] = 1;
+    set_lane_reset(lane, 1);
     lock_hold_until = cycle + 2 + LANE_HOLD;
   endtask
 
@@ -1106,7 +1509,7 @@ module gayal_dpc_tb;
     after_edge();
     for (int n = 0; n < LANES; n++) begin
       lane_running[n] = 0;
-      lane_rst_n[n] = 0;
+      set_lane_reset(n, 0);
     end
     for (int n = 0; n < LANES; n++) flag_cause(n, cycle, episode_live ? cycle + FLAG_BOUND : NEVER);
     time_fault(cycle);
@@ -1124,7 +1527,7 @@ module gayal_dpc_tb;
     lock_forbidden = 0;
     cycles(20);
     after_edge();
-    lane_rst_n = 4'hF;
+    for (int n = 0; n < LANES; n++) set_lane_reset(n, 1);
     lock_hold_until = cycle + 2 + LANE_HOLD;
   endtask
 
@@ -1260,10 +1663,10 @@ module gayal_dpc_tb;
   endtask
 
   // core reset with some lanes showing no marker, then lock again once they do
-  task automatic missing_markers(logic [3:0] lanes);
+  task automatic missing_markers(logic [3:0] lanes, int hold);
     while (host_count % FRAME_WORDS < 8 || host_count % FRAME_WORDS > 40) @(posedge core_clk);
     hide_markers(lanes);
-    core_reset(4);
+    core_reset(hold);
     expect_missing(lanes);
     reveal_markers();
     wait_lock(1200);
@@ -1272,7 +1675,7 @@ module gayal_dpc_tb;
   task automatic test_resets();
     int order[5];
     logic [3:0] faults;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 26000;
     random_lanes();
     bring_up('{0, 3});
     expect_same_latency("first lock");
@@ -1293,9 +1696,14 @@ module gayal_dpc_tb;
     cycles(40);
     expect_faults(4'h0, "after CLEAR");
 
+    // The core reset sets the mute bit again. A MUTE packet that clears it waits in every frame
+    // from now on, so frame 0 of the next lock carries one and must unmute the port.
     cycles(77);
     core_reset(5);
+    for (int i = 0; i < 4; i++) void'(reserve_frame(make_packet(COMMAND_MUTE, 0, 0)));
+    frame0_packet_expected = 1;
     wait_lock(1200);
+    wait_codes(400);
     load_fir();
     unmute_by_command();
     expect_same_latency("relock after core reset");
@@ -1313,15 +1721,26 @@ module gayal_dpc_tb;
     expect_same_latency("relock after core reset while muted");
     cycles(200);
 
+    // rst_core_n low across exactly two rising edges, the mute pin sampled at the first edge
+    // after the core leaves reset
+    note("shortest core reset while locked");
+    core_reset(1);
+    wait_lock(1200);
+    load_fir();
+    unmute_by_command();
+    expect_same_latency("relock after the shortest core reset");
+    cycles(200);
+
     note("lanes 2 and 3 show no marker");
-    missing_markers(4'b1100);
-    note("lanes 0 and 1 show no marker");
-    missing_markers(4'b0011);
+    missing_markers(4'b1100, 4);
+    note("lanes 0 and 1 show no marker, after the shortest core reset");
+    missing_markers(4'b0011, 1);
   endtask
 
   task automatic test_lane_stop();
     int late_order[4];
-    watchdog_cycles = 20000;
+    string causes[LANES];
+    watchdog_cycles = 48000;
     late_order = '{1, 3, 0, 2};
     random_lanes();
     bring_up('{0, 3});
@@ -1341,13 +1760,13 @@ module gayal_dpc_tb;
     stop_lane(1, 0);
     cycles(50);
     after_edge();
-    lane_rst_n[1] = 0;
+    set_lane_reset(1, 0);
     lock_hold_until = NEVER;
     cycles(200);
     start_lane(1);
     cycles(20);
     after_edge();
-    lane_rst_n[1] = 1;
+    set_lane_reset(1, 1);
     lock_hold_until = cycle + 2 + LANE_HOLD;
     wait_lock(1200);
     wait_codes(200);
@@ -1376,17 +1795,42 @@ module gayal_dpc_tb;
 
     foreach (late_order[i]) begin
       note($sformatf("lane %0d takes a short reset late", late_order[i]));
-      late_lane_reset(late_order[i]);
+      late_lane_reset(late_order[i], -1);
       expect_same_latency($sformatf("relock after the late reset of lane %0d", late_order[i]));
       cycles(100);
     end
     expect_faults(4'b1111, "after late lane resets");
+
+    // the same with the clear from 15 and from 14, each with its fault bit cleared before
+    foreach (late_order[i]) begin
+      for (int count = 15; count >= 14; count--) begin
+        note($sformatf("lane %0d takes a short reset late and clears its write count from %0d", late_order[i], count));
+        clear_flags();
+        late_lane_reset(late_order[i], count);
+        single_cause(late_order[i], "lane reset", causes);
+        expect_fallen(4'b0001 << late_order[i], causes, "late lane reset");
+        expect_same_latency($sformatf("relock after the late reset of lane %0d from %0d", late_order[i], count));
+        cycles(100);
+      end
+    end
+
+    foreach (late_order[i]) begin
+      for (int count = 15; count >= 14; count--) begin
+        note($sformatf("lane %0d takes a reset pulse that no core edge sees, write count %0d", late_order[i], count));
+        clear_flags();
+        unseen_lane_reset(late_order[i], count);
+        single_cause(late_order[i], "applied lane reset", causes);
+        expect_fallen(4'b0001 << late_order[i], causes, "reset pulse seen by the lane side only");
+        expect_same_latency($sformatf("relock after the unseen reset of lane %0d from %0d", late_order[i], count));
+        cycles(100);
+      end
+    end
   endtask
 
   task automatic lane_reset_then_stop(int lane);
     guard_packets();
     after_edge();
-    lane_rst_n[lane] = 0;
+    set_lane_reset(lane, 0);
     flag_cause(lane, cycle + 1, cycle + 1 + FLAG_BOUND);
     time_fault(cycle + 1);
     lock_hold_until = NEVER;
@@ -1396,7 +1840,7 @@ module gayal_dpc_tb;
     lock_forbidden = 1;
     cycles(60);
     after_edge();
-    lane_rst_n[lane] = 1;
+    set_lane_reset(lane, 1);
     lock_hold_until = cycle + 2 + LANE_HOLD;
     cycles(200);
     start_lane(lane);
@@ -1407,21 +1851,29 @@ module gayal_dpc_tb;
   // The write pointer then jumps back to zero. The clock restarts so that the lane's marker is
   // the fourth word after the restart, which is inside the 32 cycles that follow the jump, so
   // no lock may form before the lane's next marker.
-  task automatic late_lane_reset(int lane);
+  //
+  // With clear_count at 0 to 15 the pulse edge is chosen so that the lane side clears its write
+  // count from that value. From 15 (Gray 1000 to 0000) the clear is one normal step, and from 14
+  // it is a jump, so only the lane side's applied reset keeps the core from reading the stale
+  // entry as a new word.
+  task automatic late_lane_reset(int lane, int clear_count);
     longint position;
     longint written;
     guard_packets();
 
-    // The pulse edge falls mid-frame. Two words on, the write count must be neither 15 nor 0,
-    // or its return to 0 would look like one step or like no change.
+    // The pulse edge falls mid-frame. Without a chosen count, the write count two words on must
+    // be neither 15 nor 0, or its return to 0 would look like one step or like no change.
     forever begin
       wait_lane_edge(lane);
       position = (lane_edge[lane] + 1 - lane_delay[lane]) % FRAME_WORDS;
       written = written_run[lane] % 16;
-      if (position >= 12 && position <= 40 && written != 13 && written != 14) break;
+      if (position >= 12 && position <= 40) begin
+        if (clear_count < 0 && written != 13 && written != 14) break;
+        if (clear_count >= 0 && (side_count[lane] + 2) % 16 == clear_count) break;
+      end
     end
     clear_of_core_edge();
-    lane_rst_n[lane] = 0;
+    set_lane_reset(lane, 0);
     if (episode_live) flag_cause(lane, cycle + 1, cycle + 1 + FLAG_BOUND);
     time_fault(cycle + 1);
     lock_hold_until = NEVER;
@@ -1431,7 +1883,7 @@ module gayal_dpc_tb;
     lock_forbidden = 1;
     cycles(4);
     clear_of_core_edge();
-    lane_rst_n[lane] = 1;
+    set_lane_reset(lane, 1);
     lock_hold_until = cycle + 2 + LANE_HOLD;
 
     while ((lane_edge[lane] + 5 - lane_delay[lane]) % FRAME_WORDS != 0) wait_lane_edge(lane);
@@ -1440,10 +1892,277 @@ module gayal_dpc_tb;
     lane_running[lane] = 1;
     lock_forbidden = 0;
     lock_barred_until = cycle + 4 * (FRAME_WORDS + 4) - 8;
-    lock_barred_reason = $sformatf("before the next marker of lane %0d after its pointer jumped", lane);
+    lock_barred_reason = $sformatf("before the next marker of lane %0d after its late reset", lane);
     wait_lock(1200);
     wait_codes(200);
     lock_barred_until = -1;
+    if (clear_count >= 0 && side_cleared_from[lane] != clear_count) begin
+      fail($sformatf("bench: lane %0d cleared its write count from %0d, not %0d", lane, side_cleared_from[lane], clear_count));
+    end
+  endtask
+
+  // A pulse on the lane reset that spans one lane edge and no core edge. Only the lane side takes
+  // it, and it clears its write count from clear_count one lane edge after it applies the reset.
+  // The core learns of it through the applied reset alone, which must drop lock exactly as the
+  // port's reset would, and keep the lane out of the search until 32 cycles after it ends.
+  task automatic unseen_lane_reset(int lane, int clear_count);
+    longint position;
+    longint pulse_edge;
+    longint next_core;
+    longint start;
+    longint stop;
+    guard_packets();
+    forever begin
+      wait_lane_edge(lane);
+      position = (lane_edge[lane] + 1 - lane_delay[lane]) % FRAME_WORDS;
+      if (position >= 12 && position <= 40 && (side_count[lane] + 2) % 16 == clear_count) break;
+    end
+    pulse_edge = lane_time(lane, lane_edge[lane] + 1);
+    next_core = edge_at_or_after(pulse_edge);
+    start = pulse_edge - UNSEEN_PULSE_PS;
+    stop = pulse_edge + UNSEEN_PULSE_PS;
+    if (start <= core_time(next_core - 1)) start = core_time(next_core - 1) + 1;
+    if (stop >= core_time(next_core)) stop = core_time(next_core) - 1;
+    if (start >= pulse_edge || stop <= pulse_edge) begin
+      fail($sformatf("bench: lane %0d edge at %0d ps is too near a core edge for the pulse", lane, pulse_edge));
+      return;
+    end
+
+    // lock falls six or seven edges after the first core edge that follows the pulse
+    time_fault(next_core + 1);
+    wait_until(start);
+    set_lane_reset(lane, 0);
+    wait_until(stop);
+    set_lane_reset(lane, 1);
+    repeat (2) wait_lane_edge(lane);
+    lock_barred_until = edge_at_or_after(side_released_ps[lane]) + 1 + LANE_HOLD;
+    lock_barred_reason = $sformatf("while lane %0d was held after its applied reset", lane);
+    wait_lock(1200);
+    wait_codes(200);
+    lock_barred_until = -1;
+    if (side_cleared_from[lane] != clear_count) begin
+      fail($sformatf("bench: lane %0d cleared its write count from %0d, not %0d", lane, side_cleared_from[lane], clear_count));
+    end
+  endtask
+
+  // lanes whose fault bits rose when lock last fell, with the cause that the bench found for each
+  function automatic void expect_fallen(logic [3:0] lanes, string cause[LANES], string name);
+    for (int n = 0; n < LANES; n++) begin
+      if (fallen_lanes[n] != lanes[n]) begin
+        fail($sformatf("bench: %s: stat_lane_fault[%0d] rose %b when lock fell, the case intends %b", name, n,
+                       fallen_lanes[n], lanes[n]));
+      end else if (lanes[n] && (!fallen_certain[n] || fallen_cause[n] != cause[n])) begin
+        fail($sformatf("bench: %s: lane %0d fell by %s%s, the case intends %s", name, n, fallen_cause[n],
+                       fallen_certain[n] ? "" : " inside the aperture", cause[n]));
+      end
+    end
+  endfunction
+
+  task automatic expect_fall(logic [3:0] lanes, string cause[LANES], string name);
+    longint limit;
+    limit = cycle + 2000;
+    while (episode_live && cycle < limit) @(posedge core_clk);
+    cycles(3);
+    if (episode_live) fail($sformatf("%s: lock never fell", name));
+    else expect_fallen(lanes, cause, name);
+  endtask
+
+  function automatic void single_cause(int lane, string cause, output string causes[LANES]);
+    for (int n = 0; n < LANES; n++) causes[n] = n == lane ? cause : "";
+  endfunction
+
+  task automatic clear_flags();
+    send(COMMAND_CLEAR, 0, 0);
+    cycles(80);
+  endtask
+
+  // exact lock edges
+
+  // stream word of a host word, once the lane has sampled it
+  task automatic await_host(int lane, longint host_index, output longint stream);
+    longint sample;
+    longint limit;
+    limit = cycle + 4 * FRAME_WORDS * 3;
+    sample = -1;
+    while (sample < 0 && cycle < limit) begin
+      @(posedge core_clk);
+      sample = latest_sample_of_host(lane, host_index, $time + 1);
+    end
+    if (sample < 0) fail($sformatf("bench: lane %0d never sampled host word %0d", lane, host_index));
+    stream = stream_of_sample(lane, sample);
+  endtask
+
+  // first host word at a frame position in a frame that no lane has been given yet
+  function automatic longint unsent_host(int position);
+    return FRAME_WORDS * ((host_count + FRAME_WORDS - 1) / FRAME_WORDS) + position;
+  endfunction
+
+  // the marker bit of one word inverted, found at its read edge r, so lock falls at r + 2
+  task automatic marker_fault(int lane, longint host_index, output longint stream);
+    marker_flips[lane_key(host_index, lane)] = 1;
+    await_host(lane, host_index, stream);
+    word_fault(stream, cycle);
+  endtask
+
+  // a misplaced marker on one lane with a port reset on another, first sampled a number of
+  // edges after the marker's read edge
+  task automatic marker_and_reset(int marker_lane, int reset_lane, int later);
+    longint stream;
+    longint read_edge;
+    guard_packets();
+    marker_fault(marker_lane, unsent_host(30), stream);
+    read_edge = g_of(stream);
+    if (cycle >= read_edge + later - 1) fail("bench: the marker word was read before the reset could be placed");
+    while (cycle < read_edge + later - 1) @(posedge core_clk);
+    #(PIN_DELAY_PS);
+    set_lane_reset(reset_lane, 0);
+    lock_hold_until = NEVER;
+    repeat (4) wait_lane_edge(reset_lane);
+    clear_of_core_edge();
+    set_lane_reset(reset_lane, 1);
+    lock_hold_until = cycle + 2 + LANE_HOLD;
+  endtask
+
+  // A TABLE, LEVEL or similar packet in a frame whose last word e is taken at G(e), with a
+  // misplaced marker on one lane that drops lock at G(e) + offset. The frame is cut for an
+  // offset of 0 or less and counts from 1.
+  task automatic frame_at_lock_fall(int lane, int offset, int phase);
+    longint frame;
+    longint stream;
+    longint last;
+    int position;
+    int level;
+    string causes[LANES];
+    clear_flags();
+    guard_packets();
+    position = lane == 0 ? FRAME_WORDS - 1 : FRAME_WORDS - 2;
+    level = default_level(3) + (offset > 0 ? 600 : -600) + 40 * offset;
+    frame = reserve_frame(make_packet(COMMAND_LEVEL, 16'(4 * phase + 3), 32'(level) & 32'hFFF));
+    frame_verdict[frame] = offset > 0;
+    marker_fault(lane, FRAME_WORDS * frame + position, stream);
+    last = stream - lane + 4 * (FRAME_WORDS - 1 - position);
+    single_cause(lane, "misplaced marker", causes);
+    expect_fall(4'b0001 << lane, causes, $sformatf("frame cut at G(e) + %0d", offset));
+    if (fallen_at != g_of(last) + offset) begin
+      fail($sformatf("bench: lock fell at edge %0d, the case intends G(e) + %0d = %0d", fallen_at, offset, g_of(last) + offset));
+    end
+    frame_verdict.delete(frame);
+  endtask
+
+  // a fault whose edge only the exact checks know
+  function automatic void loss_ahead();
+    fault_episode = episodes;
+    lenient_cycle = cycle;
+    loss_expected = 1;
+    config_live = 0;
+  endfunction
+
+  task automatic relock(string name);
+    wait_lock(1200);
+    wait_codes(200);
+    expect_same_latency(name);
+    cycles(100);
+  endtask
+
+  // Lane edges sit half a core cycle from the core edges, so every cause has one exact edge.
+  task automatic test_fault_edges();
+    real phases[LANES];
+    int delays[LANES];
+    string causes[LANES];
+    longint stream;
+    longint first_latency_ps;
+    watchdog_cycles = 40000;
+    for (int n = 0; n < LANES; n++) phases[n] = mid_cycle_phase() + real'(n) * period_ps;
+    delays = '{1, 0, 2, 1};
+    lane_phase = phases;
+    lane_delay = delays;
+    bring_up('{0, 3});
+    expect_same_latency("first lock");
+    first_latency_ps = reference_latency_ps;
+
+    note("lane 1 reset");
+    clear_flags();
+    lane_reset(1, 4, 0);
+    single_cause(1, "lane reset", causes);
+    expect_fall(4'b0010, causes, "lane reset");
+    relock("relock after the lane 1 reset");
+
+    note("marker bit set at frame position 20 of lane 2");
+    clear_flags();
+    guard_packets();
+    marker_fault(2, unsent_host(20), stream);
+    single_cause(2, "misplaced marker", causes);
+    expect_fall(4'b0100, causes, "marker set off position 0");
+    relock("relock after the marker on lane 2");
+
+    note("marker bit clear at frame position 0 of lane 3");
+    clear_flags();
+    guard_packets();
+    marker_fault(3, unsent_host(0), stream);
+    single_cause(3, "misplaced marker", causes);
+    expect_fall(4'b1000, causes, "marker missing at position 0");
+    relock("relock after the missing marker on lane 3");
+
+    // Each lane ends a word earlier, so the latency from the lane 0 pins to the port changes.
+    for (int lane = 0; lane < LANES; lane++) begin
+      note($sformatf("lane %0d pointer steps twice in one core cycle", lane));
+      clear_flags();
+      guard_packets();
+      double_edge[lane] = 1;
+      loss_ahead();
+      single_cause(lane, "pointer jump", causes);
+      expect_fall(4'b0001 << lane, causes, "pointer jump");
+      reference_latency_ps = -1;
+      relock($sformatf("relock after the jump on lane %0d", lane));
+    end
+
+    note("lane 3 clock stops");
+    clear_flags();
+    stop_lane(3, 0);
+    single_cause(3, "underflow", causes);
+    expect_fall(4'b1000, causes, "underflow");
+    cycles(60);
+    start_lane(3);
+    relock("relock after lane 3 restarts");
+
+    note("lane 2 runs early past its budget");
+    clear_flags();
+    guard_packets();
+    wander_step_ps = period_ps;
+    wander_to(2, -8.0);
+    loss_ahead();
+    single_cause(2, "overflow", causes);
+    expect_fall(4'b0100, causes, "overflow");
+    wander_step_ps = 30.0;
+    relane(phases, delays);
+    reference_latency_ps = first_latency_ps;
+    expect_same_latency("relock after the lanes restart");
+    cycles(100);
+
+    note("lane 2 marker and lane 1 reset at the same edge");
+    clear_flags();
+    marker_and_reset(2, 1, 0);
+    causes = '{"", "lane reset", "misplaced marker", ""};
+    expect_fall(4'b0110, causes, "two lanes at once");
+    relock("relock after two lanes at once");
+
+    note("lane 3 marker, then lane 0 reset one edge later");
+    clear_flags();
+    marker_and_reset(3, 0, 1);
+    single_cause(3, "misplaced marker", causes);
+    expect_fall(4'b1000, causes, "second lane one edge late");
+    relock("relock after two lanes one edge apart");
+
+    note("frames whose lock falls around their last word");
+    frame_at_lock_fall(1, -1, 0);
+    relock("relock after a frame cut at G(e) - 1");
+    frame_at_lock_fall(2, 0, 1);
+    relock("relock after a frame cut at G(e)");
+    frame_at_lock_fall(3, 1, 2);
+    relock("relock after a frame that counts at G(e) + 1");
+    frame_at_lock_fall(0, 2, 3);
+    relock("relock after a frame that counts at G(e) + 2");
+    cycles(400);
   endtask
 
   task automatic test_config();
@@ -1779,6 +2498,7 @@ module gayal_dpc_tb;
       "parity": test_parity();
       "slip": test_slip();
       "standby": test_standby();
+      "fault_edges": test_fault_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
