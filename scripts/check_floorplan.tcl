@@ -194,8 +194,9 @@ for {set bit 1} {$bit < 192} {incr bit} {
     }
 }
 
-# Supply pins on M9, and straps only on M1, M2, M5, M6, M8 and M9. Via
-# stacks leave short landing pads on the layers between.
+# Supply pins on M9, and straps only on M1, M2 and M5 to M9. No supply shape
+# on M6 or M7 is wider than the 0.544 um that those layers allow, which a via
+# stack through them would break with its landing pads.
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     foreach bterm [$net getBTerms] {
@@ -207,14 +208,24 @@ foreach net_name {VDD VSS} {
             }
         }
     }
+    set wide 0
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] ni {M1 M2 M5 M6 M8 M9} &&
-                max([$shape getDX], [$shape getDY]) > 2 * $dbu} {
-                fail "$net_name has a strap on [[$shape getTechLayer] getName]"
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni {M1 M2 M5 M6 M7 M8 M9} && max([$shape getDX], [$shape getDY]) > 2 * $dbu} {
+                fail "$net_name has a strap on $layer"
                 break
             }
+            if {$layer in {M6 M7} && min([$shape getDX], [$shape getDY]) > round(0.544 * $dbu)} {
+                incr wide
+            }
         }
+    }
+    if {$wide} {
+        fail "$net_name has $wide shapes on M6 or M7 wider than 0.544 um"
     }
 }
 
