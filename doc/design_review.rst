@@ -7,10 +7,12 @@ shown with a failing case were kept. Rows R1 to R9 come from that review.
 Rows R10 to R13 come from a second set of cases raised later against the
 changed plan. Rows R14 to R20 come from a review of the plan as changed for
 two taps, the carry-save datapath and the exact lock, reset and
-configuration edges. The fix column says what the design does now, as
-defined in "GAYAL-DPC interface" and "GAYAL-DPC specification", and says so
-where a row needed no change or its fix is not built. Every bench run named
-here passes on the full RTL at ``TAPS`` = 2.
+configuration edges. Rows from R21 come from a review of the plan as
+changed for the lane side's applied reset and the power grid. The fix column
+says what the design does now, as defined in "GAYAL-DPC interface" and
+"GAYAL-DPC specification", and says so where a row needed no change or its
+fix is not built. Every bench run named here passes on the full RTL at
+``TAPS`` = 2.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +294,104 @@ here passes on the full RTL at ``TAPS`` = 2.
        Elsewhere the bench injects no fault within 64 cycles after a
        packet. Not checked: a frame whose last bit is stale after an
        underflow on lane 0's word ``e``.
+   * - R21
+     - Minor
+     - Lanes locked. ``lane_rst_n3`` is held low across five ``lane_clk3``
+       edges with the clock running, and the clock then stops. The reset
+       rises 40 cycles later, and ``rst_core_n`` is held low across five
+       edges 60 cycles after that. Lanes 0 to 2 run on and lane 3 shows
+       nothing. The status table sets ``stat_lane_fault[3]`` at ``k + 289``
+       (edge 780 here). The lane synchronizer keeps its applied reset high
+       without a clock, so the core holds the lane for as long as the clock
+       stays stopped and the bit does not rise. A lane whose clock does not
+       start after power-up is flagged or not depending on the power-up
+       state of that synchronizer.
+     - None, a deviation. Only a lane clock stopped inside the reset,
+       which breaks the host's rule, causes it, and the host knows that it
+       stopped the clock. The interface now says that such a lane is held
+       until its clock runs and is not flagged missing, and that a lane
+       whose clock never starts may be held or flagged. Keeping the
+       missing-lane count running under the applied reset alone is not
+       built.
+     - A short simulation of the RTL outside the bench. The case above
+       gives no bit in 1,500 edges, while the same case without the lane
+       reset sets it at edge 761. With ``lane_clk3`` stopped from
+       power-up, eight random power-up states set the bit in two. With the
+       applied reset taken out of the hold, the bit rises at edge 780 and in all eight
+       states. ``+test=lane_stop`` restarts every stopped clock within 288
+       cycles, so the bench cannot see this.
+   * - R22
+     - Minor
+     - A lane reset that keeps the host's rule. Lanes locked with no skew,
+       ``lane_rst_n2`` low across 30 ``lane_clk2`` edges and released so
+       that the host's marker word is the sixth word written after it. The
+       port reset ends in the core at edge 478 and the marker becomes
+       visible at edge 514, 36 cycles later. By the interface's row for
+       ``lane_rst_nN`` it counts, and lock rises at ``G(0)`` = 519. The
+       applied reset ends in the core 8 edges later, at 486, and the hold
+       runs 32 cycles from there, so the marker is ignored and lock rises at
+       775, a frame late. The applied reset ends at the second
+       ``lane_clkN`` edge after the pin rises, so for every reset that keeps
+       the rule it ends one to two lane periods after the port reset, and
+       the row's 32 cycles never end the hold. The missing-lane edge in
+       section "Status outputs" moves the same way.
+     - No RTL change. The interface's row for ``lane_rst_nN``, its
+       missing-lane rule and the reset table in "GAYAL-DPC integration
+       notes" now count the 32 cycles from the later of the two ends in the
+       core, which for a reset that keeps the rule is always the applied
+       reset.
+     - A short simulation of the RTL outside the bench, with the marker as
+       the fifth, sixth and seventh word after the reset. Lock rises at
+       775, 775 and 519. With the applied reset taken out of the hold, the
+       fifth and sixth lock at 519. The bench's lane resets place the
+       marker first after the release, inside both holds, so
+       ``+test=resets`` cannot tell the two ends apart.
+   * - R23
+     - Minor
+     - The interface holds the lane from the second rising edge of
+       ``core_clk`` after the lane edge at which the lane side applies its
+       reset, so a locked block loses lock at the third. The crossing
+       constraint allows up to 850 ps (0.903 cycle) from the lane clock to
+       the first stage, and the lane phase is unknown. With a lane edge
+       470 ps before a core edge and a path of 500 ps, the first stage
+       misses that edge, the hold starts at the third edge and lock falls
+       at the fourth. At 150 ps, the figure planned for the pointer paths,
+       the same happens for every lane edge that comes less than about
+       150 ps before a core edge.
+     - No RTL change. The interface now counts the applied reset's edges
+       as it counts the port resets, from the first core edge ``a`` that
+       samples it, which under the crossing bound is the first or second
+       core edge after the lane edge. Lock then falls at ``a + 2`` as in
+       the lane reset row of the fault table.
+     - Computed from the 850 ps bound and the lane phases. The RTL
+       simulation has no path delay, so it always shows the second edge.
+       Not checked on a netlist with delays.
+   * - R24
+     - Minor
+     - Section "Power grid" says that every connection joins two adjacent
+       layers, and gives this as the reason for the M7 straps. Its own table
+       joins M5 to the M2 rails, and ``flow/pdn.tcl`` does the same with
+       ``add_pdn_connect -layers {M2 M5}``, a stack of V2, V3 and V4 at each
+       of 7,164 crossings on VDD. A grid built from the sentence would
+       leave the rails with no path to M5.
+     - No grid change. The sentence and the same comment in
+       ``flow/pdn.tcl`` now say that every connection from M5 up joins
+       adjacent layers. The rail stack is kept, because its M3 and M4 pads
+       are the stock via pads, at most 0.092 um long and so no wider than
+       the 0.12 um M5 strap above them.
+     - The grid of the floorplan database built with the current
+       ``flow/pdn.tcl``: 7,164 VIA23, VIA34 and VIA45 stacks on VDD.
+       pg1-grid-m7 found no DRC marker in the grid with them.
+   * - R25
+     - Minor
+     - The table in section "Power grid" gives 41 M7 straps and 13 M8
+       straps per net. On the 216.864 x 136.08 um core the grid has 40 M7
+       straps of each net, and 12 M8 straps of VDD and 13 of VSS.
+     - The table now gives 40 on M7, and 12 (VDD) and 13 (VSS) on M8.
+       The derivation uses only the pitches, so nothing else changes.
+     - Full-length strap shapes counted per net and layer in the floorplan
+       database built with the current ``flow/pdn.tcl`` (480 V7 and 240 V8
+       via arrays on VDD, which agrees with 40 x 12 and 12 x 20).
 
 Surviving mutant
 ----------------

@@ -240,8 +240,10 @@ the core sees a lane reset even with the lane clock stopped.
        running
      - Lane ``N`` stops writing and clears its write pointer. If locked,
        the core drops lock, mutes and sets ``stat_lane_fault[N]``. It
-       ignores the lane for 32 core cycles after the reset ends, then
-       searches for lock. The other lanes keep writing.
+       ignores the lane for 32 core cycles after the later of the port
+       reset and the lane side's applied reset ends in the core (for a reset
+       that keeps the rule, the applied reset, one to two lane periods after
+       the pin rises), then searches for lock. The other lanes keep writing.
 
 A lane reset that breaks its rule may reach the lane side late. The block
 still treats it as a lane reset, because the lane side's applied reset is
@@ -249,10 +251,10 @@ passed to the core through a synchronizer of its own.
 
 At power-up the chip must:
 
-#. Hold ``mute`` high, and assert ``rst_core_n`` and the four lane resets
-   with ``core_clk`` running.
-#. Start the lane clocks and release the resets, then wait for
-   ``stat_locked``.
+#. Hold ``mute`` high, start ``core_clk`` and the four lane clocks, and
+   assert ``rst_core_n`` and the four lane resets.
+#. Release the resets after at least two ``core_clk`` edges and three
+   edges of each lane clock, then wait for ``stat_locked``.
 #. Load the tables with TABLE packets, and the nominal levels and
    coefficients if their defaults do not fit.
 #. Send MUTE with data 0 and release the ``mute`` pin.

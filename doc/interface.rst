@@ -491,13 +491,19 @@ aperture may be sampled at that edge or the next.
      - Stops the writes of lane ``N`` and clears its write pointer. The
        lane's reset is also synchronized on ``core_clk``, so the core sees it
        even when ``lane_clkN`` has stopped. If locked, the core drops lock,
-       mutes and sets ``stat_lane_fault[N]``. It ignores the lane's pointer
-       while the reset lasts and for 32 core cycles after it ends in the core,
-       and also for 32 core cycles after any pointer change other than one
-       word, and then searches for lock. The reset must be held for at least
-       three rising edges of ``lane_clkN`` with the clock running. The first
-       lane word written is then the one sampled at the third rising edge of
-       ``lane_clkN`` after ``lane_rst_nN`` rises.
+       mutes and sets ``stat_lane_fault[N]``. The lane side's applied reset
+       (its synchronizer's output) is synchronized on ``core_clk`` as well.
+       The core ignores the lane's pointer while either reset lasts in the
+       core and for 32 core cycles after the later of the two ends, and also
+       for 32 core cycles after any pointer change other than one word, and
+       then searches for lock. For a reset that keeps the rule below, the
+       applied reset ends later: it falls at the second rising edge of
+       ``lane_clkN`` after ``lane_rst_nN`` rises and is sampled by the core
+       at the first or second ``core_clk`` edge after that lane edge. The
+       reset must be held for at least three rising edges of ``lane_clkN``
+       with the clock running. The first lane word written is then the one
+       sampled at the third rising edge of ``lane_clkN`` after
+       ``lane_rst_nN`` rises.
 
 Lane data presented while its lane is in reset is dropped. The ``mute`` pin is
 sampled from the first edge after the core leaves reset.
@@ -505,15 +511,24 @@ sampled from the first edge after the core leaves reset.
 A lane reset that breaks the rule above, because it is shorter or the lane
 clock stops during it, may reset the lane side late, when the clock runs
 again, after the core's 32 cycles or without the core seeing the port's
-reset at all. The lane side's applied reset is therefore synchronized on
-``core_clk`` as well. The core holds the lane in reset from the second
-rising edge of ``core_clk`` after the lane side applies it (the lane edge at
-which the lane synchronizer's output rises, one lane edge before the write
-pointer clears) until the second rising edge after it ends, and then for 32
-more cycles. If the block is locked at that time, it drops lock, mutes and
-sets ``stat_lane_fault[N]`` exactly as for the port's reset. No stale buffer
+reset at all. The core then still holds the lane, through the applied
+reset. Its edges are counted like those of the port resets, from the first
+``core_clk`` edge ``a`` that samples it. Under the crossing bound of the
+specification (850 ps), ``a`` is the first or second core edge after the
+lane edge at which the lane synchronizer's output rises, and that lane edge
+comes one lane edge before the write pointer clears. The hold lasts until
+the applied reset's end is sampled, and then 32 more cycles. If the block is
+locked at that time, lock falls at ``a + 2`` as for the port's reset, with
+``stat_lane_fault[N]``. No stale buffer
 entry is read as a new word, whatever the write count at the late reset.
 The words presented to the lane while its side is in reset are lost.
+
+A lane clock that stops inside the lane's reset leaves the applied reset
+high, because the lane synchronizer needs clock edges to release it. The
+core then holds the lane until its clock runs again, and does not flag it as
+missing in that time. A lane clock that never starts after power-up leaves
+the synchronizer in its power-up state, so such a lane may be held or
+flagged missing. Both cases break the rule for ``lane_rst_nN``.
 
 A stopped lane clock, with or without its reset, looks like an underflow to
 the core (section "Lock"), and the first word that was never written never
@@ -541,7 +556,8 @@ CLEAR packet or a core reset.
      - ``L + 1`` for a fault of lane ``N`` that drops lock at ``L`` (section
        "Lock"). For a lane that shows no marker, ``k + 289``, where ``k`` is
        the last edge that ended a cycle in which the block was locked or in
-       core reset, the lane was in reset or in its 32 cycles, or the search
+       core reset, the lane was held in reset (by its port or its applied
+       reset) or in its 32 cycles, or the search
        saw a marker word of the lane. The bit is set again every 288 cycles
        while no marker shows.
    * - ``stat_crc_err``

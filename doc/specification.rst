@@ -921,9 +921,11 @@ judged.
 Each rail carries about 145 mA at full workload. The 24 macros take 103 mA
 (4.3 mA each, drawn from their M4 supply bars over 8.4 by 33.6 um), and the
 standard cells 42 mA (29 mW in s1-signoff), spread over the core at about
-1.4 mA per 1,000 um2. So the macros set the grid. Every connection joins two
-adjacent layers, because a stack from M5 to M8 would need M6 and M7 pads as
-large as the M8 strap, and M6 and M7 allow at most 0.544 um.
+1.4 mA per 1,000 um2. So the macros set the grid. From M5 up, every
+connection joins two adjacent layers, because a stack from M5 to M8 would
+need M6 and M7 pads as large as the M8 strap, and M6 and M7 allow at most
+0.544 um. The rails reach M5 through V2 to V4 stacks, whose stock pads are
+at most 0.092 um long.
 
 .. list-table::
    :header-rows: 1
@@ -941,12 +943,12 @@ large as the M8 strap, and M6 and M7 allow at most 0.544 um.
    * - M8
      - horizontal
      - 1.6 um
-     - 10.8 um, 13 straps
+     - 10.8 um, 12 (VDD) and 13 (VSS) straps
      - M7 at every crossing
    * - M7
      - vertical
      - 0.544 um
-     - 5.4 um, 41 straps
+     - 5.4 um, 40 straps
      - M6 at every crossing, cut pitch 0.078 um
    * - M6
      - horizontal
@@ -974,9 +976,9 @@ six M6 straps of each net that cross it, runs at most 2.7 um along M6 to one
 of the M7 straps over it (the 5.4 um M7 pitch puts at least one of each net
 over every 8.4 um macro), then at most 5.4 um up M7 to an M8 strap and at
 most 5.4 um along M8 to an M9 strap. At 0.38 to 0.46 ohm a square and 6 to
-12 ohm a cut, this path drops about 5 mV for a lone macro, 0.7%. Each M7
-strap with its spacing takes about 9 of the 84 M7 tracks in each 5.4 um, 21%
-of M7, where routing used 1.4% in r1-route. The M8 and M9 straps cover 30% of
+12 ohm a cut, this path drops about 5 mV for a lone macro, 0.7%. The two
+M7 straps in each 5.4 um take about 18 of its 84 M7 tracks with their
+spacing, 21% of M7, where routing used 1.4% in r1-route. The M8 and M9 straps cover 30% of
 their layers, which carry no signals. Run pg1-grid-m7 measured 0.77% on VDD
 and 1.33% on VSS with sign-off's drop check, on the routed cells and power of
 r1-route.

@@ -19,8 +19,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
 
-# Every connection joins two adjacent layers, so no via stack needs a pad on
-# a layer between them. V6 cuts need 45 nm of space and V8 cuts more than the
+# From M5 up every connection joins two adjacent layers, so no via stack
+# needs a wide pad on a layer between them. V6 cuts need 45 nm of space and V8 cuts more than the
 # default arrays give, so those cut pitches are set by hand.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
