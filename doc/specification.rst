@@ -212,17 +212,25 @@ budget is the period less the outside delay and the setup uncertainty.
      - 520
      - 28
      - 393.2 from the status registers
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_in`` and ``scan_out`` 0 to 7
      - ``core_clk``
      - 941.2
      - 188.2 (20%)
      - 28
      - 724.9
+   * - ``scan_in`` and ``scan_out`` 8 to 11
+     - ``lane_clk0`` to ``lane_clk3``
+     - 3764.7
+     - 752.9 (20%)
+     - 113
+     - 2898.8
 
 The resets have no outside budget and are bounded to 850 ps from the pin to
 the first synchronizer stage. In shift mode every port has 20% of its
 clock's 10 ns period outside (2000 ps) and 113 ps of uncertainty, which
-leaves 7887 ps inside, and each scan port is timed on its own chain's clock.
+leaves 7887 ps inside. In both modes each scan port is timed on its own
+chain's clock, so the flow repairs the lane chains' ports in functional mode
+too.
 
 Multiply and sum stages
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -200,3 +200,60 @@ if {[llength [$scan_hold getITerms]] != 1} {
 }
 odb::dbInst_destroy [[lindex [$scan_hold getITerms] 0] getInst]
 odb::dbNet_destroy $scan_hold
+
+# Port buffers
+# The flow buffered the ports before the chains existed, when the scan ports
+# had no loads, so every chain port gets its own buffer beside its pin here.
+# They are built in odb, because insert_buffer stops on the estimator's state
+# after the edits above (EST-0104).
+set db [ord::get_db]
+proc port_buffer {block master name port} {
+    set core [$block getCoreArea]
+    set box [$port getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+for {set chain 0} {$chain < 12} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set outside [$port getNet]
+    set buffer [port_buffer $block [$db findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$chain $port]
+    set inside [odb::dbNet_create $block scan_in_buffered_$chain]
+    foreach iterm [$outside getITerms] {
+        $iterm disconnect
+        $iterm connect $inside
+    }
+    [$buffer findITerm A] connect $outside
+    [$buffer findITerm Y] connect $inside
+
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set inside [$port getNet]
+    set buffer [port_buffer $block [$db findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$chain $port]
+    set outside [odb::dbNet_create $block scan_out_buffered_$chain]
+    $port disconnect
+    $port connect $outside
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $outside
+}
+
+# Every scan port, the enable too, must now meet exactly one buffer
+set bare {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_* [$bterm getName]]} {
+        continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    set pin [lindex $iterms 0]
+    if {[llength $iterms] != 1 || ![string match BUF* [[[$pin getInst] getMaster] getName]] ||
+        [$pin isOutputSignal] != ([$bterm getIoType] eq "OUTPUT")} {
+        lappend bare [$bterm getName]
+    }
+}
+if {[llength $bare]} {
+    utl::error FLW 823 "Scan ports without a buffer of their own: [join $bare {, }]"
+}
+utl::report "Scan port buffers: 24"

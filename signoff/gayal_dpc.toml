@@ -32,16 +32,6 @@ scheme = "synchroniser"
 from = ["u_lane_buffer_*.write_gray*"]
 reason = "Gray write pointer of each lane buffer, one bit a lane write, into a two-flop sync_cell on core_clk"
 
-# The lane chains end at lane registers, and functional constraints time
-# every scan output on core_clk. The outputs carry data only in shift, where
-# each chain's ports are timed on its own clock.
-[[crossing]]
-scheme = "other"
-from = ["u_lane_*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "last register of a lane scan chain to its scan output, read by the tester only in shift mode on the chain's own lane clock"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_reset_sync_*"]
