@@ -64,7 +64,9 @@ export OR_SEED           = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree_repair.tcl
 export TIMING_SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
-export WRITE_CLOCK_INVERTER   = INVx3_ASAP7_75t_SL
+export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_L
+export READ_CLOCK_BUFFER      = BUFx8_ASAP7_75t_SL
+export WRITE_CLOCK_INVERTER   = INVx8_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \

@@ -81,8 +81,11 @@ if {[catch {
         set parasitics "from $::env(SPEF_FILE)"
     } else {
         source $platform/setRC.tcl
+        # Clock wires on M5, as the tree is built. The platform's 51 ohm/um put
+        # the routed tree's insertion 52 ps late at SS, and M5 within 1 ps.
+        set_wire_rc -clock -layer M5
         estimate_parasitics -placement
-        set parasitics "estimated from placement"
+        set parasitics "estimated from placement, clock wires on M5"
     }
 } message]} {
     fail "setup: $message"
