@@ -143,6 +143,42 @@ better, with every lane clock met.
      - as r1
      - as r1
      - as r1
+   * - sc1-scan-order
+     - Scan order after the tree, on r1-route's placement
+     - 2, 529c07d
+     - see record
+     - see record
+     - see record
+     - 6,683 hold buffers
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+     - not measured
+   * - c3-cts-first-branch
+     - Clock tree, gates at the first branch
+     - 2, 8643938
+     - +21.5 ps
+     - 0
+     - not measured
+     - +11.8 ps
+     - not routed
+     - not routed
+     - not measured
+     - not measured
+     - not measured
+   * - p4-place-grid
+     - Detailed placement
+     - 2, 529c07d
+     - +95.9 ps
+     - 0
+     - +186.9 ps
+     - +8.4 ps
+     - not routed
+     - not routed
+     - 8,787 um2
+     - 56,997
+     - 52.3%
 
 Cell area counts the standard cells with the 6,254 tap and end cells, and the
 cell count leaves those out. Utilization is over the core with the 24 macros.
