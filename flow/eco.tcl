@@ -92,14 +92,13 @@ foreach bterm [$block getBTerms] {
 utl::report "Buffers on [llength $buffered] scan ports: [join $buffered {, }]"
 
 # Slew
-# The repair estimates from the global routes, which read slews lower than
-# the extracted ones, so it aims under the limit by the flow's margin.
-if {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
-}
-repair_design -slew_margin $::env(SLEW_MARGIN)
+# The repair reads the extracted parasitics, because the estimates read the
+# scan enable tree up to 1.5 times lower (343 ps extracted at the write gates'
+# SE pins, under 224 ps estimated). The case on scan_en is lifted for it, so
+# that the enable tree counts as a signal.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 1 [get_ports scan_en]
 report_check_types -max_slew -violators
 
 # Shift-mode hold
