@@ -92,10 +92,11 @@ foreach bterm [$block getBTerms] {
 utl::report "Buffers on [llength $buffered] scan ports: [join $buffered {, }]"
 
 # Slew
-# The repair reads the extracted parasitics, because the estimates read the
-# scan enable tree up to 1.5 times lower (343 ps extracted at the write gates'
-# SE pins, under 224 ps estimated). The case on scan_en is lifted for it, so
-# that the enable tree counts as a signal.
+# The repair reads the extracted parasitics. Global-route estimates missed
+# them both ways: 1.5 times low on channel_write[143] of r1-route, and high
+# on the scan enable tree of r2-route (343 ps at SE pins that extraction puts
+# under the limit). The case on scan_en is lifted for the repair, which
+# skips a net held constant.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 1 [get_ports scan_en]
