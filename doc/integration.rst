@@ -8,9 +8,10 @@ with 24 8-bit codes and a frame strobe. Control and status, the resets and the
 scan ports are on the south edge. The function of each port is in "GAYAL-DPC
 interface", and the design behind it in "GAYAL-DPC specification".
 
-Measured figures name the run they come from. Those of run e1-eco were taken
-on the development layout and are replaced by the signed-off layout's when
-the views and reports are rebuilt.
+Measured figures name the run they come from. Those of run e2-eco are on the
+final layout (routed in r2-route, ECO round e2-eco, sign-off run
+s2-signoff). Figures still named e1-eco come from the earlier layout of the
+same floorplan and were not measured again.
 
 Outline and pins
 ----------------
@@ -46,15 +47,14 @@ routing tracks, on M4 on the side edges and on M5 on the south edge.
        chains 0 to 7, one pair under each eighth of the edge. Chain 0's pair
        falls among the status pins.
 
-The supply pins ``VDD`` and ``VSS`` are 11 vertical M9 straps each, 1.6 um
-wide, over the full height of the core at a 21.6 um pitch, with the VDD and
-VSS straps 10.8 um apart. The chip grid must connect to them from above.
+The supply pins ``VDD`` and ``VSS`` are 20 vertical M9 straps each, 1.6 um
+wide, over the full height of the core at a 10.8 um pitch, with the VDD and
+VSS straps 5.4 um apart. The chip grid must connect to them from above.
 
 The block's own grid, M1 to M9, may drop at most 2.5% per rail with 3 mW in
 each table macro (72 mW for the 24), and the chip grid's drop comes on top.
-The first sign-off run (s1-signoff, on r1-route) measured 3.22% on VDD and
-3.31% on VSS, which misses the budget. This is an open item of the
-sign-off.
+Sign-off run s2-signoff measured 0.75% on VDD and 0.85% on VSS on the final
+layout, fed over the M9 straps.
 
 Clocks
 ------
@@ -69,7 +69,7 @@ mode the tester drives all five clock ports at 100 MHz under the same names.
 
 Insertion must stay within 350 ps and skew within 80 ps in each domain, at SS
 and FF, counted over every sink including the macro clock pins, which matches
-the other three instances on the chip. Measured on e1-eco with
+the other three instances on the chip. Measured on e2-eco with
 ``scripts/clock_tree_report.tcl``:
 
 .. list-table::
@@ -83,38 +83,40 @@ the other three instances on the chip. Measured on e1-eco with
      - Skew SS, ps
      - Skew FF, ps
    * - ``core_clk``
-     - 6,875
-     - 243.0 to 329.3
-     - 143.4 to 222.5
-     - 86.4
-     - 79.2
+     - 6,883
+     - 256.3 to 325.1
+     - 159.3 to 222.2
+     - 68.8
+     - 62.9
    * - ``lane_clk0``
      - 409
-     - 93.2 to 99.1
-     - 58.8 to 64.2
-     - 5.9
-     - 5.4
+     - 89.8 to 94.1
+     - 56.3 to 61.0
+     - 4.2
+     - 4.6
    * - ``lane_clk1``
      - 409
-     - 103.5 to 108.4
-     - 64.1 to 68.9
-     - 4.9
-     - 4.8
+     - 100.6 to 109.0
+     - 62.3 to 70.9
+     - 8.4
+     - 8.7
    * - ``lane_clk2``
      - 409
-     - 109.2 to 117.7
-     - 67.1 to 76.2
-     - 8.5
-     - 9.1
+     - 106.6 to 126.1
+     - 66.1 to 85.9
+     - 19.5
+     - 19.8
    * - ``lane_clk3``
      - 409
-     - 95.2 to 101.2
-     - 60.1 to 65.8
-     - 6.0
+     - 100.4 to 105.7
+     - 63.2 to 68.8
+     - 5.4
      - 5.6
 
-The ``core_clk`` skew at SS misses the limit by 6.4 ps, and its earliest
-sinks are macro write clock pins. This is an open item of the sign-off.
+Every domain meets both limits at both corners. The ``core_clk`` sinks
+include the 48 macro clock pins, each driven by its own buffer or inverter
+beside the macro, and the four channel and four write clock gates stand at
+the first branch in the middle of the die.
 
 Ports and budgets
 -----------------
@@ -306,8 +308,8 @@ Scan
 
 Every flop is a scan flop. ``scan_en`` is the scan enable of every flop and
 the test enable of every clock gate, so the gated registers shift too. No
-chain crosses a clock domain. Lengths as stitched in r1-route, which e1-eco
-keeps:
+chain crosses a clock domain. Lengths as stitched in p4-place-grid, which
+the reorder on the built tree and e2-eco keep:
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +320,7 @@ keeps:
      - Flops
    * - 0 to 7
      - ``core_clk``
-     - 853 or 854 each, 6,827 in all
+     - 854 or 855 each, 6,835 in all
    * - 8 to 11
      - ``lane_clk0`` to ``lane_clk3``
      - 409 each
@@ -393,7 +395,7 @@ because the block meets their 850 ps bound inside.
 
 Each model was read back in OpenSTA in a wrapper with the block's port
 constraints, and its port slacks were compared with the flat block's
-(``scripts/timing_model_check.tcl``, from ``make views``). On e1-eco the
+(``scripts/timing_model_check.tcl``, from ``make views``). On e2-eco the
 model shows more slack than the flat block by up to the figures below, and a
 negative figure means less slack at every port of the group.
 
@@ -408,14 +410,14 @@ negative figure means less slack at every port of the group.
      - Hold FF
    * - ``dac_*``, ``stat_*``
      - -5.8 ps
-     - +0.1 ps
-     - +51.5 ps
-     - +28.9 ps
+     - +0.7 ps
+     - +54.5 ps
+     - +31.3 ps
    * - ``lane_dataN``
-     - +10.7 ps
-     - +6.3 ps
-     - +9.7 ps
-     - +6.0 ps
+     - +13.3 ps
+     - +7.7 ps
+     - +12.3 ps
+     - +7.3 ps
    * - ``mute``
      - +16.8 ps
      - +10.3 ps

@@ -179,6 +179,30 @@ better, with every lane clock met.
      - 8,787 um2
      - 56,997
      - 52.3%
+   * - r2-route
+     - Tree, routing and GDS from p4
+     - 2, 8643938
+     - +12.6 ps (flow)
+     - 0
+     - not measured
+     - not measured
+     - 0
+     - 0 router
+     - not measured
+     - not measured
+     - 56%
+   * - e2-eco
+     - ECO round on r2-route, signed off as s2-signoff
+     - 2, a9ac35b
+     - +20.6 ps
+     - 0
+     - met
+     - +9.5 ps at FF, both modes
+     - incremental, 0
+     - 0 router, 0 deck
+     - 9,495 um2
+     - 66,062 placed, 57,833 logic
+     - 55.6%
 
 Cell area counts the standard cells with the 6,254 tap and end cells, and the
 cell count leaves those out. Utilization is over the core with the 24 macros.
@@ -187,20 +211,24 @@ platform's adjustment of 0.25. Up to ci1-gp-taps2 hold is the worst at SS,
 with ideal clocks, and is repaired only after the clock tree. From c1-cts-stock
 on, timing is with the built tree, hold is at FF, and the WNS of c1 and c2 is
 that of the register paths with placement parasitics. The figures of r1-route
-come from the sign-off run s1-signoff on its layout. The SLVT share was 6.6% in every run.
+come from the sign-off run s1-signoff on its layout, and those of e2-eco from
+s2-signoff. The SLVT share was 6.6% up to p3 and 10.0% on e2-eco.
 
-The RTL is frozen at commit 43d75e4, the RTL of every run from
-p2-place-taps2-half on. The misses of s1-signoff ask for no RTL change.
+The RTL of p2-place-taps2-half to r1-route is that of commit 43d75e4. From
+p4-place-grid on, the RTL is that of commit cb4cd51, which adds the lane
+side's applied-reset synchronizer (review row R18), and it is frozen there.
 
-Runs that decided something have their own record: the cause of the only miss
-(p1-place-taps2), its fix in the RTL (p2-place-taps2-half), global placement
-without the routability mode (p3-place-taps2-norout), the CI flow's time and
-checks (ci1-gp-taps2), the stock and the balanced clock tree (c1-cts-stock,
-c2-cts-balanced), global and detailed routing (g1-groute, r1-route) and the
-first full sign-off run (s1-signoff), the ECO round on its layout
-(e1-eco), and the power grid that joins adjacent layers only, with its drop
-of 0.77% and 1.33% (pg1-grid-m7). routed_layout.png shows the GDS of
-r1-route.
+Runs that decided something have their own record: the cause of the only
+miss at placement (p1-place-taps2), its fix in the RTL (p2-place-taps2-half),
+global placement without the routability mode (p3-place-taps2-norout), the
+CI flow's time and checks (ci1-gp-taps2), the stock and the balanced clock
+tree (c1-cts-stock, c2-cts-balanced), the first global and detailed routing
+(g1-groute, r1-route), the first full sign-off run (s1-signoff) and ECO round
+(e1-eco), then the power grid (pg1-grid-m7), the scan order (sc1-scan-order),
+the tree with its gates at the first branch (c3-cts-first-branch), the
+placement of the current netlist (p4-place-grid), its routing (r2-route),
+ECO round (e2-eco) and sign-off run (s2-signoff). routed_layout.png shows the
+GDS of e2-eco.
 
 ``make image`` draws the placed design into placed_layout.png, here from
 p3-place-taps2-norout. Macros are light grey and cells without state dark

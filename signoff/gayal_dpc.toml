@@ -27,9 +27,11 @@ lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.sv"]
 
 # crossings into core_clk
+# Synthesis merges the top bit of the Gray register with the top bit of the
+# binary count, which are equal, and may keep either name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_buffer_*.write_gray*"]
+from = ["u_lane_buffer_*.write_gray*", "u_lane_buffer_*.write_count[3]"]
 reason = "Gray write pointer of each lane buffer, one bit a lane write, into a two-flop sync_cell on core_clk"
 
 [[crossing]]
