@@ -231,7 +231,7 @@ ECO round (e2-eco) and sign-off run (s2-signoff). routed_layout.png shows the
 GDS of e2-eco.
 
 ``make image`` draws the placed design into placed_layout.png, here from
-p3-place-taps2-norout. Macros are light grey and cells without state dark
+p4-place-grid. Macros are light grey and cells without state dark
 grey. Flops are coloured by where they belong: the lane buffers blue, the
 alignment, configuration and status logic green, the DAC port registers red,
 and the slots of pairs A to D yellow, orange, violet and teal. Each pair's
