@@ -5,16 +5,16 @@ gayal_dpc,bench_standby_start_ns,63458
 gayal_dpc,bench_symbols_per_cycle,24
 gayal_dpc,bench_workload_end_ns,69737
 gayal_dpc,bench_workload_start_ns,67290
-gayal_dpc,cell_area_um2,9746.85
-gayal_dpc,core_area_um2,29687.2
-gayal_dpc,die_area_um2,31236.2
-gayal_dpc,excepted_endpoints,1114
-gayal_dpc,exceptions,9
-gayal_dpc,hold_slack_ns,-0.024518
+gayal_dpc,cell_area_um2,9494.89
+gayal_dpc,core_area_um2,29510.9
+gayal_dpc,die_area_um2,31054.2
+gayal_dpc,excepted_endpoints,1124
+gayal_dpc,exceptions,11
+gayal_dpc,hold_slack_ns,0.009488
 gayal_dpc,max_delays_ns,0.85
 gayal_dpc,period_ns,0.941176
-gayal_dpc,power_mw,101.351
-gayal_dpc,setup_slack_ns,0.014533
-gayal_dpc,synth_cells,66724
-gayal_dpc,timed_endpoints,49629
-gayal_dpc,wire_length_um,399155
+gayal_dpc,power_mw,101.426
+gayal_dpc,setup_slack_ns,0.020584
+gayal_dpc,synth_cells,64627
+gayal_dpc,timed_endpoints,49669
+gayal_dpc,wire_length_um,384927

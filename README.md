@@ -7,102 +7,127 @@ Each symbol slot looks up a correction for the pattern of the symbols before
 it in its own table macro, a per-phase FIR filters the result with the sample
 before it, and 24 8-bit codes a cycle go to the 4-way interleaved DAC. The
 block is built flat as `gayal_dpc` on ASAP7, with 24 `fakeregfile_128x64`
-macros and about 58,000 cells at `TAPS` = 2.
+macros and about 57,000 cells at `TAPS` = 2 before the clock tree.
 
 ![Placed layout](runs/placed_layout.png)
 
-The picture is the placed design of run p3-place-taps2-norout: macros light
-grey, lane buffers blue on the west edge, DAC port registers red on the east
-edge, and the slots of the four macro pairs in yellow, orange, violet and teal.
+The picture is the placement of the signed-off layout (run p4-place-grid):
+macros light grey, lane buffers blue on the west edge, DAC port registers red
+on the east edge, and the slots of the four macro pairs in yellow, orange,
+violet and teal. runs/routed_layout.png shows its routed GDS (e2-eco).
 
 ## Targets and results
 
-The figures come from the RTL of commit 43d75e4 and the runs named beside
-them. Runs are recorded in [runs/](runs/README.rst). The design is not
-signed off: the first full sign-off run, s1-signoff on the routed layout of
-r1-route, is OPEN with the misses below listed in signoff/pending.
+The figures come from the RTL of commit cb4cd51, the flow of commit bbe8d01,
+the sign-off configuration of commit 654cd7c, and the runs named beside
+them: the routed layout of r2-route after the ECO round e2-eco, judged by
+the full sign-off run s2-signoff. Runs are recorded in
+[runs/](runs/README.rst). Figures marked *estimate* rest on the table macro's
+typical-only timing view (paths through the macros, and the standby ratio,
+whose activity comes from the same simulation).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, symbols per core cycle | 24 | 24 | s1-signoff (bench workload) |
-| Latency, buffer read to DAC port | 10 cycles at most | 9 cycles at all 31 locks of the relock runs | `scripts/latency.py` at 7f63ae2 |
-| Cells | about 50,000, at most 100,000 | 58,327 placed, 68,765 routed with tree and hold buffers | p3-place-taps2-norout, r1-route |
-| core_clk at SS, func, placed (ideal clock) | WNS -47 ps or better | +73.2 ps, TNS 0 | p3-place-taps2-norout |
-| Setup at SS, routed and extracted, func | met | +14.5 ps | s1-signoff |
-| Hold at FF, routed and extracted, func | met | +9.0 ps | s1-signoff |
-| Hold in shift, routed | met | +8.9 ps at FF after the ECO round (-24.5 ps before) | e1-eco (`--only timing,electrical`) |
-| Slew | 320 ps | 360 ps on 5 pins of one net after the ECO round (miss) | e1-eco |
-| core_clk insertion and skew, SS, all sinks with macro pins | 350 ps, 80 ps | 329.5 ps, 86.5 ps (skew misses) | `scripts/clock_tree_report.tcl` on r1-route |
-| core_clk insertion and skew, FF | 350 ps, 80 ps | 222.7 ps, 79.3 ps | `scripts/clock_tree_report.tcl` on r1-route |
-| Lane clock insertion and skew | 350 ps, 80 ps | 93 to 118 ps, 9 ps at most | r1-route |
-| Gray pointer spread and source to first stage, SS | 150 ps, 850 ps | 33.1 ps, 217.8 ps | `scripts/pointer_timing.tcl` on r1-route |
-| Static IR drop | 2.5% | 3.31% on VSS, 3.22% on VDD (miss) | s1-signoff |
-| DRC | no class beyond a stock block's | 106 markers in M6.W.2 and V7.M7.EN.1 at the grid's via stacks (miss) | s1-signoff |
-| LVS, equivalence, crossings | pass | pass | s1-signoff |
-| Core utilization | 53% at the floorplan | 52.9% placed, 56.2% routed | p3-place-taps2-norout, r1-route |
-| SLVT share of cells | 25% at most | 7.9% | `scripts/vt_share.tcl` on r1-route |
-| Standby power, muted against full workload, standard cells | 15% at most | 9.6% at TT (5.33 of 55.75 mW) | `scripts/standby_power.py` on r1-route, extracted |
-| Scan shift through all 12 chains | every bit | 64 of 64 bits on every chain | `scripts/scan_shift_sim.py` on r1-route |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 | s1-signoff |
-| Mutants caught, control logic | 14 of 20 | 20 of 20 | s1-signoff |
-| Line and branch coverage | 90% | 100% of lines and branches | s1-signoff |
+| Throughput, symbols per core cycle | 24 | 24 | s2-signoff (bench workload) |
+| Latency, buffer read to DAC port | 10 cycles at most | 9 cycles at all 48 locks of the bench runs | `scripts/latency.py`, s2 |
+| Cells | about 50,000, at most 100,000 | 57,833 logic cells, 66,062 placed with tree, hold and tap cells | s2-signoff |
+| Die area | 31,250 um2 at most | 31,054 um2 (221.18 x 140.40 um) | s2-signoff |
+| Setup, routed and extracted, func, SS / TT / FF | met | +20.6 / +120.2 / +168.4 ps (*estimate* through the macros) | s2-signoff |
+| Hold, func and shift, SS / TT / FF | met | +30.7 / +17.3 / +9.5 ps | s2-signoff |
+| Setup in shift, SS | met | +434.1 ps | s2-signoff |
+| Slew, capacitance, fanout, both modes, every corner | Liberty limits, 320 ps slew | no violation | s2-signoff |
+| core_clk insertion and skew, SS, every sink with the macro clock pins | 350 ps, 80 ps | 325.1 ps, 68.8 ps | `scripts/clock_tree_report.tcl` on e2-eco |
+| core_clk insertion and skew, FF | 350 ps, 80 ps | 222.2 ps, 62.9 ps | `scripts/clock_tree_report.tcl` on e2-eco |
+| Lane clock insertion and skew, SS and FF | 350 ps, 80 ps | 126.1 ps, 19.8 ps at most | `scripts/clock_tree_report.tcl` on e2-eco |
+| Port register skew (sign-off clock check) | 47.06 ps | 43.0 ps | s2-signoff |
+| Gray pointer spread, SS / FF | 150 ps | 33.2 / 16.4 ps | doc/gray_bus_report.rst, e2-eco |
+| Gray pointer source to first stage, SS / FF | 850 ps | 109.5 / 56.3 ps | doc/gray_bus_report.rst, e2-eco |
+| Static IR drop, worst rail | 2.5% | 0.85% (5.9 mV), with 3 mW in each macro | s2-signoff |
+| DRC | no marker beyond a stock block's classes | 0 (the deck samples 69 of 345 windows) | s2-signoff |
+| Router violations, LVS, equivalence, crossings | pass | 0, pass, pass, pass | s2-signoff |
+| Core utilization | 53% at the floorplan | 52.3% placed, 55.6% routed | p4-place-grid, s2-signoff |
+| SLVT share of cells | 25% at most | 10.0% | `scripts/vt_share.tcl` on e2-eco |
+| Standby power, muted against full workload, standard cells | 15% at most | 9.8% at TT (5.41 of 55.01 mW) (*estimate*) | doc/standby_power_report.rst, e2-eco |
+| Total power at full workload, TT | none | 101.4 mW with 72 mW assumed in the macros | s2-signoff |
+| Scan shift through all 12 chains | every bit | 64 of 64 bits on every chain | `scripts/scan_shift_sim.py` on e2-eco |
+| No control output unknown after reset | pass | pass | `scripts/fourstate_sim.sh`, s2 |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 | s2-signoff |
+| Mutants caught, control logic | 14 of 20 | 20 of 20 | s2-signoff |
+| Line and branch coverage | 90% | 100% of lines and branches | s2-signoff |
 
 ## Status
 
-The RTL is frozen at commit 43d75e4. None of the misses of the first full
-sign-off run asks for an RTL change: they lie in the power grid, the clock
-tree hook, the scan port constraints and slew repair. From here on an RTL
-change needs a reason from a report, a review row or a failing test, and CI
-runs coverage with the other function checks.
+The full sign-off run s2-signoff gives SIGNOFF PASS on the layout of e2-eco
+at SS, TT and FF in both modes, with nothing pending, and the project's own
+checks pass on the same layout. That layout was built stage by stage in one
+build folder, from synthesis on, with the files of commit bbe8d01. A
+`make signoff` from an empty build folder and the release run
+(`signoff run signoff/gayal_dpc.toml --release`) have not been made yet, so
+no release is marked.
+
+The RTL is frozen at commit cb4cd51, which passes the lane side's applied
+reset to the core through a synchronizer of its own (review row R18). Any
+later RTL change needs a reason from a report, a review row or a failing
+test.
 
 Closed:
 
-- Specification, interface, integration notes and the review table with rows
-  R1 to R20 in doc/.
-- Reference model with its self-test at `TAPS` = 2, 3 and 4.
-- Full-size RTL with all 24 macros and 4 lanes. `TAPS` is 2, from the cell
-  counts of the first synthesis (57,968, 70,710 and 84,493 cells at 2, 3 and
-  4 taps).
-- Testbench of ten runs. `signoff run signoff/gayal_dpc.toml --only
-  lock,design,bench,mutants` passes, and so does coverage.
-- Constraints for `func` and `shift`, and the flow through detailed placement
-  on the designed floorplan, within the placement target.
-- A first full pass: clock tree, routing with no violations from the router,
-  GDS, and the full sign-off run in both modes at SS, TT and FF.
+- Specification, interface, integration notes and the review table with
+  rows R1 to R25 in doc/. Rows R21 to R25 come from a review of the plan as
+  changed for the applied-reset synchronizer and the power grid.
+- Testbench of eleven runs, with every lock fall and core reset checked at
+  its exact edge, the late lane reset from write counts 15 and 14, and the
+  shortest core reset.
+- The flow from RTL to GDS with the power grid that joins adjacent layers
+  (pg1-grid-m7), scan ports timed on their own clocks and buffered at
+  stitching, chains reordered on the built tree (sc1-scan-order), clock
+  gates fixed at the first branch with balancing at the slow corner
+  (c3-cts-first-branch), and a scripted ECO round that repairs from the
+  extracted parasitics (e2-eco).
+- Hand-off views (`make views`), the Gray-bus report and the standby-power
+  report, built from the layout of e2-eco.
 
 Open:
 
-- The sign-off misses: IR drop and DRC markers at the grid's via stacks
-  (s1-signoff), and 5 slew pins on one net (e1-eco), all in signoff/pending.
-  The ECO round e1-eco cleared the shift-mode hold and the unbuffered scan
-  ports, and has been checked for timing and electrical rules only. The
-  sign-off configuration now reads the ECO's layout. The clock tree misses the 80 ps skew at SS by
-  6.5 ps, and its builder moved the channel clock gates towards their
-  registers, so they do not sit at the first branch as the specification
-  plans.
-- Review rows R17 and R18 leave a lane diagnostic and a late lane reset
-  fix unbuilt.
-- The bench has no exact-edge checks yet for some lock-fall causes (R15,
-  R20).
+- One mutant survives: a channel gate held open while muted. Nothing at the
+  ports shows it, and the bench may only watch the ports (doc/design_review.rst,
+  "Surviving mutant").
+- Review row R17 stays a deviation (a lane left outside the lock window
+  after repeated attempts has no fault bit), and so does R21 (a lane whose
+  clock stops inside its reset is held, not flagged missing).
+- The Liberty models carry one delay per arc, from the late analysis, so at
+  the outputs they show up to 54.5 ps more hold slack than the flat block
+  (doc/integration.rst, section on the timing models).
+- The DRC deck samples 69 of 345 windows a run. Three seeds were run on the
+  grid (pg1-grid-m7), one on the final layout.
 
 ## Building and testing
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD
-flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, OpenSTA,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with
+NumPy.
 
     make test        # the test command that CI runs
 
 `make test` runs the lane buffer depth budget, the model self-test, the
 four-state reset simulation, the latency check, the sign-off checks lock,
-design, bench, mutants and coverage, and the flow from an empty
-folder through global placement with its checks, followed by the early
-sign-off checks and the floorplan check. It ends with a line
-`N passed, N failed`. The flow stages are `make synth`, `floorplan` and
-`place`, then `make cts`, `route`, `final` (GDS) and `eco`, the scripted
-ECO round on the routed layout. `make signoff` builds through the ECO and runs the sign-off command and the project's own checks on the
-final layout, and `make views` writes the hand-off views (GDS, LEF, Liberty,
-netlist, SPEF, SDC) to build/views. `make image` draws the placed layout.
+design, bench, mutants and coverage, and the flow from an empty folder
+through global placement with its checks, followed by the early sign-off
+checks and the floorplan check. It ends with a line `N passed, N failed`.
+
+The flow stages are `make synth`, `floorplan` and `place`, then `make cts`,
+`route`, `final` (GDS) and `eco`, the scripted ECO round on the routed
+layout. `make signoff` builds through the ECO round and the hand-off views
+and runs the sign-off command and the project's own checks on the final
+layout: clock tree, pointer timing, Vt share, scan shift, standby power,
+four-state reset and latency. `make views` writes the hand-off views (GDS,
+LEF, Liberty for `func` and `shift` at SS, TT and FF, netlist, SPEF, SDC) to
+build/views and reads each model back against the flat block, and
+`make update-views` copies the LEF and the models to views/.
+`make gray-bus-report RUN=...` and `make standby-power-report RUN=...` write
+doc/gray_bus_report.rst and doc/standby_power_report.rst. `make image` and
+`make routed-image` draw the layout pictures.
 
 ## Contents
 
@@ -115,5 +140,6 @@ netlist, SPEF, SDC) to build/views. `make image` draws the placed layout.
 | flow/ | ORFS configuration and hook scripts |
 | scripts/ | The project's own checks and reports |
 | signoff/ | Sign-off configuration and the locked limits |
-| doc/ | Specification, interface, integration notes, design review |
-| runs/ | Run table, run records and the layout picture |
+| doc/ | Specification, interface, integration notes, design review, hand-off reports |
+| views/ | LEF and Liberty models of the hand-off, generated by `make update-views` |
+| runs/ | Run table, run records and the layout pictures |
