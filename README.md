@@ -40,14 +40,14 @@ whose activity comes from the same simulation).
 | core_clk insertion and skew, FF | 350 ps, 80 ps | 222.2 ps, 62.9 ps | `scripts/clock_tree_report.tcl` on e2-eco |
 | Lane clock insertion and skew, SS and FF | 350 ps, 80 ps | 126.1 ps, 19.8 ps at most | `scripts/clock_tree_report.tcl` on e2-eco |
 | Port register skew (sign-off clock check) | 47.06 ps | 43.0 ps | s2-signoff |
-| Gray pointer spread, SS / FF | 150 ps | 33.2 / 16.4 ps | doc/gray_bus_report.rst, e2-eco |
-| Gray pointer source to first stage, SS / FF | 850 ps | 109.5 / 56.3 ps | doc/gray_bus_report.rst, e2-eco |
+| Gray pointer spread, SS / FF | 150 ps | 33.2 / 16.4 ps | Gray-bus report, e2-eco |
+| Gray pointer source to first stage, SS / FF | 850 ps | 109.5 / 56.3 ps | Gray-bus report, e2-eco |
 | Static IR drop, worst rail | 2.5% | 0.85% (5.9 mV), with 3 mW in each macro | s2-signoff |
 | DRC | no marker beyond a stock block's classes | 0 (the deck samples 69 of 345 windows) | s2-signoff |
 | Router violations, LVS, equivalence, crossings | pass | 0, pass, pass, pass | s2-signoff |
 | Core utilization | 53% at the floorplan | 52.3% placed, 55.6% routed | p4-place-grid, s2-signoff |
 | SLVT share of cells | 25% at most | 10.0% | `scripts/vt_share.tcl` on e2-eco |
-| Standby power, muted against full workload, standard cells | 15% at most | 9.8% at TT (5.41 of 55.01 mW) (*estimate*) | doc/standby_power_report.rst, e2-eco |
+| Standby power, muted against full workload, standard cells | 15% at most | 9.8% at TT (5.41 of 55.01 mW) (*estimate*) | standby-power report, e2-eco |
 | Total power at full workload, TT | none | 101.4 mW with 72 mW assumed in the macros | s2-signoff |
 | Scan shift through all 12 chains | every bit | 64 of 64 bits on every chain | `scripts/scan_shift_sim.py` on e2-eco |
 | No control output unknown after reset | pass | pass | `scripts/fourstate_sim.sh`, s2 |
@@ -90,14 +90,14 @@ Closed:
 Open:
 
 - One mutant survives: a channel gate held open while muted. Nothing at the
-  ports shows it, and the bench may only watch the ports (doc/design_review.rst,
-  "Surviving mutant").
+  ports shows it, and the bench may only watch the ports ("GAYAL-DPC design
+  review", section "Surviving mutant").
 - Review row R17 stays a deviation (a lane left outside the lock window
   after repeated attempts has no fault bit), and so does R21 (a lane whose
   clock stops inside its reset is held, not flagged missing).
 - The Liberty models carry one delay per arc, from the late analysis, so at
   the outputs they show up to 54.5 ps more hold slack than the flat block
-  (doc/integration.rst, section on the timing models).
+  ("GAYAL-DPC integration notes", section on the timing models).
 - The DRC deck samples 69 of 345 windows a run. Three seeds were run on the
   grid (pg1-grid-m7), one on the final layout.
 
