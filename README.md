@@ -97,7 +97,7 @@ Open:
   clock stops inside its reset is held, not flagged missing).
 - The Liberty models carry one delay per arc, from the late analysis, so at
   the outputs they show up to 54.5 ps more hold slack than the flat block
-  ("GAYAL-DPC integration notes", section on the timing models).
+  ("GAYAL-DPC integration notes", section "Timing models").
 - The DRC deck samples 69 of 345 windows a run. Three seeds were run on the
   grid (pg1-grid-m7), one on the final layout.
 
