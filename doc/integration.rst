@@ -10,13 +10,12 @@ interface", and the design behind it in "GAYAL-DPC specification".
 
 Measured figures name the run they come from. Those of run e2-eco are on the
 final layout (routed in r2-route, ECO round e2-eco, sign-off run
-s2-signoff). Figures still named e1-eco come from the earlier layout of the
-same floorplan and were not measured again.
+s2-signoff).
 
 Outline and pins
 ----------------
 
-The block is 222.48 x 140.40 um. Signals route on M1 to M7 and the supply
+The block is 221.184 x 140.400 um, as the abstract gives it. Signals route on M1 to M7 and the supply
 on M8 and M9, and the abstract blocks M1 to M9 over the whole outline, so no
 chip routing passes over the block. Signal pins are 24 x 192 nm on the
 routing tracks, on M4 on the side edges and on M5 on the south edge.
@@ -181,8 +180,10 @@ and 7,887 ps inside. Chains 0 to 7 are on ``core_clk`` and chains 8 to 11 on
 at FF as well. In the functional mode ``scan_en`` must be held low.
 
 Seen from the clock pins, each budget moves by the mean insertion of its
-clock. The lane data, for example, must be valid 1,500 ps plus 78 ps after
-the rising edge at ``lane_clk0`` at SS. Measured on e1-eco in ``func``:
+clock. The lane data, for example, must be valid 1,500 ps plus 76 ps after
+the rising edge at ``lane_clk0`` at SS. Measured on e2-eco in ``func`` by
+``make views`` (the mean arrival that each port budget counts from, in the
+flat figures beside the models):
 
 .. list-table::
    :header-rows: 1
@@ -193,17 +194,29 @@ the rising edge at ``lane_clk0`` at SS. Measured on e1-eco in ``func``:
      - TT
      - FF
    * - ``core_clk``
-     - 236.8
-     - 184.1
-     - 155.0
-   * - ``lane_clk0`` to ``lane_clk3``
-     - 78.2 to 90.4
-     - 61.4 to 71.2
-     - 52.2 to 60.6
+     - 240.4
+     - 186.9
+     - 157.3
+   * - ``lane_clk0``
+     - 75.7
+     - 59.2
+     - 50.2
+   * - ``lane_clk1``
+     - 84.7
+     - 66.3
+     - 56.4
+   * - ``lane_clk2``
+     - 90.0
+     - 71.8
+     - 61.9
+   * - ``lane_clk3``
+     - 81.5
+     - 64.5
+     - 55.1
 
 The resets have no outside budget. Inside, the worst path from a reset pin
-to its first synchronizer stage leaves 770.5 ps of the 850 ps bound at SS
-(``lane_rst_n3``, e1-eco).
+to its first synchronizer stage leaves 764.0 ps of the 850 ps bound at SS
+(``lane_rst_n3``, sign-off run s2-signoff on e2-eco).
 
 Lanes
 -----
