@@ -10,7 +10,9 @@ interface", and the design behind it in "GAYAL-DPC specification".
 
 Measured figures name the run they come from. Those of run e2-eco are on the
 final layout (routed in r2-route, ECO round e2-eco, sign-off run
-s2-signoff).
+s2-signoff). Release 1.0 rebuilt that layout with ``make signoff`` from an
+empty build folder (run m1-make-signoff), and its clock tree, pointer,
+model read-back and sign-off figures came out the same.
 
 Outline and pins
 ----------------
