@@ -116,3 +116,14 @@ the new ones. The placed picture came out the same; the routed picture
 made again from this run (``make routed-image``,
 ``make gray-bus-report RUN=m1-make-signoff`` and
 ``make standby-power-report RUN=m1-make-signoff``) with the same figures.
+
+DRC draws
+---------
+
+The deck checks a draw of 69 of the die's 345 windows a run. Four more runs
+of the DRC check alone on this layout, each with its own draw
+(``signoff run signoff/gayal_dpc.toml --only drc --seed N`` for N = 11 to
+14, each with its own ``--out``), also found 0 markers in the judged rules,
+with 58,307 to 61,270 markers in the rule classes that stock blocks break
+too (60,978 in the default draw). The draws may overlap, so these five runs
+do not prove that every window was checked.

@@ -112,8 +112,10 @@ Open, and listed rather than hidden (none of them is a sign-off miss):
 - The Liberty models carry one delay per arc, from the late analysis, so at
   the outputs they show up to 54.5 ps more hold slack than the flat block
   ("GAYAL-DPC integration notes", section "Timing models").
-- The DRC deck samples 69 of 345 windows a run. Three seeds were run on the
-  grid (pg1-grid-m7), one on the final layout.
+- The DRC deck samples 69 of 345 windows a run. Three draws were run on the
+  grid (pg1-grid-m7) and five on the final layout (m1-make-signoff), all
+  with 0 markers; the draws may overlap, so not every window is known to be
+  checked.
 
 ## Building and testing
 
