@@ -1,7 +1,7 @@
 # Hand-off views and reports from the final layout. Included from the
 # Makefile after backend.mk, whose FINAL and ODB_TOOL it uses.
 
-.PHONY: views update-views gray-bus-report standby-power-report
+.PHONY: views update-views gray-bus-report standby-power-report critical-paths
 
 VIEWS ?= $(CURDIR)/build/views
 CONSTRAINTS ?= constraints
@@ -29,17 +29,17 @@ define session
 endef
 
 # hand-off views
-# Each Liberty view is written in a session with only its own corner loaded,
-# because with several loaded every view gets the slow corner's clock to
-# output.
+# Each pair of Liberty views, late and early, is written in a session with
+# only its own corner loaded, because with several loaded every view gets the
+# slow corner's clock to output.
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
-VIEW_LIBS := $(VIEW_MODELS:%=$(VIEWS)/gayal_dpc_%.lib)
+VIEW_LIBS := $(foreach model,$(VIEW_MODELS),$(VIEWS)/gayal_dpc_$(model)_late.lib $(VIEWS)/gayal_dpc_$(model)_early.lib)
 VIEW_CHECKS := $(VIEW_MODELS:%=$(VIEWS)/check/model_%.tsv)
 VIEW_FILES := $(VIEWS)/gayal_dpc.gds $(VIEWS)/gayal_dpc.v $(VIEWS)/gayal_dpc.spef $(VIEWS)/gayal_dpc.lef \
 	$(VIEW_MODES:%=$(VIEWS)/gayal_dpc_%.sdc) $(VIEW_LIBS)
-VIEW_INPUTS = $(LAYOUT) flow/views.tcl $(wildcard $(CONSTRAINTS)/*.sdc)
+VIEW_INPUTS = $(LAYOUT) flow/views.tcl flow/timing_models.tcl $(wildcard $(CONSTRAINTS)/*.sdc)
 VIEW_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS) CONSTRAINTS=$(CONSTRAINTS)
 
 views: $(VIEW_FILES) $(VIEW_CHECKS)
@@ -63,21 +63,26 @@ $(VIEWS)/gayal_dpc.lef: $(VIEW_INPUTS) | $(VIEWS)/logs
 $(VIEWS)/gayal_dpc_%.sdc: $(VIEW_INPUTS) | $(VIEWS)/logs
 	$(call session,$(VIEW_ENV) VIEW=sdc MODE=$* $(VIEW_TOOL) flow/views.tcl,$(VIEWS)/logs/sdc_$*.log,VIEWS)
 
-# The Liberty session also writes the flat block's port slacks for the check
-$(VIEWS)/gayal_dpc_%.lib: $(VIEW_INPUTS) | $(VIEWS)/logs $(VIEWS)/check
+# One Liberty session writes both models of a mode and corner, and the flat
+# block's port slacks for the check
+$(VIEWS)/gayal_dpc_%_late.lib $(VIEWS)/gayal_dpc_%_early.lib: $(VIEW_INPUTS) | $(VIEWS)/logs $(VIEWS)/check
 	$(call session,$(VIEW_ENV) VIEW=liberty MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 		$(VIEW_TOOL) flow/views.tcl,$(VIEWS)/logs/liberty_$*.log,VIEWS)
 
-# Each model read back against a wrapper with the block's port constraints
-$(VIEWS)/check/model_%.tsv: $(VIEWS)/gayal_dpc_%.lib $(FINAL)/6_final.v scripts/timing_model_check.tcl
-	$(call session,MODEL_LIB=$< NETLIST=$(FINAL)/6_final.v FLAT_FIGURES=$(VIEWS)/check/flat_$*.tsv \
-		CONSTRAINTS=$(CONSTRAINTS) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUTPUT=$@ \
+# Each pair read back against a wrapper with the block's port constraints, as
+# the chip reads it: setup from the late model, hold from the early one
+$(VIEWS)/check/model_%.tsv: $(VIEWS)/gayal_dpc_%_late.lib $(VIEWS)/gayal_dpc_%_early.lib $(FINAL)/6_final.v \
+		scripts/timing_model_check.tcl
+	$(call session,MODEL_LATE=$(word 1,$^) MODEL_EARLY=$(word 2,$^) NETLIST=$(FINAL)/6_final.v \
+		FLAT_FIGURES=$(VIEWS)/check/flat_$*.tsv CONSTRAINTS=$(CONSTRAINTS) \
+		MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUTPUT=$@ \
 		$(MODEL_TOOL) scripts/timing_model_check.tcl,$(VIEWS)/logs/model_$*.log,TIMING_MODEL)
 	grep -h "port slacks compared" $(VIEWS)/logs/model_$*.log
 
 # The LEF and the Liberty models are kept in the repository
 update-views: views
 	mkdir -p views
+	rm -f views/gayal_dpc_*.lib
 	cp $(VIEWS)/gayal_dpc.lef $(VIEW_LIBS) views/
 
 # reports
@@ -99,4 +104,23 @@ standby-power-report: $(LAYOUT)
 	@test -n "$(RUN)" || { echo "standby-power-report: name the layout's run with RUN=..." >&2; exit 1; }
 	python3 scripts/standby_power.py $(FINAL)/6_final.odb --spef $(FINAL)/6_final.spef \
 		--sdc $(CONSTRAINTS)/func.sdc --work $(VIEWS)/standby_power \
+		--signoff-power $(SIGNOFF_OUT) $(STANDBY_OUT) \
 		--report doc/standby_power_report.rst --run '$(RUN)' --commit '$(COMMIT)'
+
+# The paths that limit the block, for the run records: the worst setup path at
+# SS in func, the worst hold paths at FF in both modes, and the launch clock
+# paths of the latest and earliest core_clk sinks at SS that the clock tree
+# report names
+CRITICAL_DIR = $(VIEWS)/critical
+CRITICAL_ENV = $(LAYOUT_ENV)
+
+critical-paths: $(LAYOUT)
+	mkdir -p $(CRITICAL_DIR)
+	$(call session,$(CRITICAL_ENV) $(ODB_TOOL) scripts/clock_tree_report.tcl,$(CRITICAL_DIR)/clock_tree.txt,CLOCK_TREE)
+	sinks=$$(sed -n 's/^SS core_clk: .* insertion [0-9.]* ps at \([^,]*\), earliest [0-9.]* ps at \([^,]*\), skew.*/\1 \2/p' \
+		$(CRITICAL_DIR)/clock_tree.txt); \
+	if [ -z "$$sinks" ]; then echo "critical-paths: no core_clk sinks in the clock tree report" >&2; exit 1; fi; \
+	$(call session,$(CRITICAL_ENV) MODE=func CORNER=SS DELAY=max SINKS="$$sinks" $(VIEW_TOOL) scripts/critical_paths.tcl,$(CRITICAL_DIR)/func_SS_max.txt,CRITICAL_PATHS)
+	$(call session,$(CRITICAL_ENV) MODE=func CORNER=FF DELAY=min $(VIEW_TOOL) scripts/critical_paths.tcl,$(CRITICAL_DIR)/func_FF_min.txt,CRITICAL_PATHS)
+	$(call session,$(CRITICAL_ENV) MODE=shift CORNER=FF DELAY=min $(VIEW_TOOL) scripts/critical_paths.tcl,$(CRITICAL_DIR)/shift_FF_min.txt,CRITICAL_PATHS)
+	grep -h "slack\|^==" $(CRITICAL_DIR)/*_m??.txt

@@ -83,7 +83,7 @@ if {$view ne "liberty"} {
     fail "unknown view $view"
 }
 
-# Timing model. write_timing_model would count the ports' driving cell into every arc, the
+# Timing models. write_timing_model would count the ports' driving cell into every arc, the
 # clock ports' included, so the constraints are read without it.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
@@ -94,20 +94,12 @@ if {[catch {
     fail "constraints: $message"
 }
 set library gayal_dpc_${mode}_$corner
-write_timing_model -library_name $library $out/$library.lib
-set file [open $out/$library.lib]
-set content [read $file]
-close $file
-set comment "Timing model of gayal_dpc in $mode mode at $corner, written by flow/views.tcl (make views) from the routed layout with its SPEF"
-if {![regsub {comment\s*:\s*"";} $content "comment : \"$comment\";" content]} {
-    fail "$library.lib has no comment line"
-}
-set file [open $out/$library.lib w]
-puts -nonewline $file $content
-close $file
+set template $out/check/template_$library.lib
+write_timing_model -library_name $library $template
 
-# Flat figures for the model's read-back: the clock arrival at the register each port budget
-# hangs on, and the worst slack at every port.
+# Flat figures for the models' read-back: the clock arrival at the register each port budget
+# hangs on, and the worst slack at every port. They come before the models, which change
+# the constraints.
 set figures [open $out/check/flat_${mode}_$corner.tsv w]
 puts $figures "# flat gayal_dpc in $mode mode at $corner, [file tail $::env(ODB_FILE)] with its SPEF"
 sta::find_timing 1
@@ -139,4 +131,17 @@ foreach port [get_ports *] {
     puts $figures [join [list port $name [get_property $port direction] {*}$slacks] "\t"]
 }
 close $figures
-puts "VIEWS PASS: $out/$library.lib"
+
+# The late and early models. The resets keep write_timing_model's arcs: the block bounds them
+# inside without clock latency, and the chip times them as asynchronous.
+source [file dirname [file normalize [info script]]]/timing_models.tcl
+set comment "Timing model of gayal_dpc in $mode mode at $corner, written by flow/views.tcl (make views) from the routed layout with its SPEF"
+if {[catch {
+    set written [timing_models::write_pair $template $out $library {rst_core_n lane_rst_n*} $comment]
+} message]} {
+    fail "models: $message"
+}
+foreach {path arcs} $written {
+    puts "VIEWS: $path with $arcs tables written from the timer"
+}
+puts "VIEWS PASS: [join [dict keys $written] {, }]"

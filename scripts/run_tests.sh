@@ -55,6 +55,10 @@ model_selftest() {
 }
 step model_selftest expect_line "MODEL SELFTEST PASS" model_selftest
 
+# late and early timing models against the flat timer, on a small block
+step timing_models expect_line "TIMING_MODEL_SELFTEST PASS" env WORK="$PWD/build/test/timing_models" \
+    sta -no_init -no_splash -exit scripts/timing_model_selftest.tcl
+
 # no control output unknown after reset, in four-state simulation
 step fourstate expect_line "FOURSTATE PASS" env CHECK_WORK="$PWD/build/test/fourstate" scripts/fourstate_sim.sh
 

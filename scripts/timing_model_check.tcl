@@ -1,22 +1,26 @@
-# Read one timing model back against a wrapper and compare its port slacks with the flat block's
+# Read one pair of timing models back against a wrapper, as the chip reads them (setup from the
+# late model, hold from the early one), and compare its port slacks with the flat block's. A port
+# where the models show more slack than the flat block, by more than the tolerance, fails.
 
 proc fail {message} {
     puts "TIMING_MODEL FAIL: $message"
     exit 1
 }
 
-foreach name {MODEL_LIB NETLIST FLAT_FIGURES CONSTRAINTS MODE CORNER OUTPUT} {
+foreach name {MODEL_LATE MODEL_EARLY NETLIST FLAT_FIGURES CONSTRAINTS MODE CORNER OUTPUT} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
 }
-foreach name {MODEL_LIB NETLIST FLAT_FIGURES} {
+foreach name {MODEL_LATE MODEL_EARLY NETLIST FLAT_FIGURES} {
     if {![file exists $::env($name)]} {
         fail "no file $::env($name)"
     }
 }
 set mode $::env(MODE)
 set corner $::env(CORNER)
+# ps of optimism allowed at any port, in either check
+set tolerance 2.0
 
 # flat figures
 set references {}
@@ -74,14 +78,14 @@ puts $file "  gayal_dpc u_block ([join [lmap port $ports {string cat . $port ( $
 puts $file "endmodule"
 close $file
 
-# Clocks of each port group's arcs in the model
-set file [open $::env(MODEL_LIB)]
+# Clocks of each port group's arcs in the late model
+set file [open $::env(MODEL_LATE)]
 set text [read $file]
 close $file
 set related [dict create]
 foreach chunk [lrange [split [string map {"pin(" "\x01"} $text] "\x01"] 1 end] {
     if {![regexp {^"?([^")]+)} $chunk -> name]} {
-        fail "unparsed pin in $::env(MODEL_LIB)"
+        fail "unparsed pin in $::env(MODEL_LATE)"
     }
     regsub {\[\d+\]$} $name {} group
     foreach {arc clock kind} [regexp -all -inline {related_pin\s*:\s*"([^"]+)";\s*timing_type\s*:\s*([a-z_]+)} $chunk] {
@@ -93,7 +97,8 @@ foreach group [lsort [dict keys $related]] {
 }
 
 if {[catch {
-    read_liberty $::env(MODEL_LIB)
+    read_liberty -max $::env(MODEL_LATE)
+    read_liberty -min $::env(MODEL_EARLY)
     read_verilog $wrapper
     link_design gayal_dpc_wrapper
 } message]} {
@@ -150,14 +155,14 @@ if {[catch {
 }
 
 # comparison, port by port
-# A Liberty arc holds one delay for early and late analysis, and the model takes the capture
-# clock's insertion on the other side of the derate, so the slacks differ by a few percent of
-# the path. The differences are recorded by port group. A port that only one side times fails.
+# The differences are recorded by port group. A port that only one side times fails, and so
+# does a port where the models show more slack than the flat block by more than the tolerance.
 set out [open $::env(OUTPUT).part w]
-puts $out "# model [file tail $::env(MODEL_LIB)] against the flat block, $mode mode at $corner"
+puts $out "# models [file tail $::env(MODEL_LATE)] (-max) and [file tail $::env(MODEL_EARLY)] (-min) against the flat block, $mode mode at $corner"
 puts $out [join {port direction flat_setup model_setup flat_hold model_hold} "\t"]
 set groups [dict create]
 set compared 0
+set optimistic {}
 dict for {name figures} $flat {
     lassign $figures direction flat_setup flat_hold
     # The resets are bounded inside without clock latency, which a model can't carry. The scan
@@ -181,6 +186,9 @@ dict for {name figures} $flat {
             fail "$check at $name is timed in only one of the flat block and the model ($flat_slack, $model_slack)"
         }
         set difference [expr {$model_slack - $flat_slack}]
+        if {$difference > $tolerance} {
+            lappend optimistic [format "%s %s %+.1f ps" $name $check $difference]
+        }
         set key [list $group $check]
         if {[dict exists $groups $key]} {
             lassign [dict get $groups $key] least most flat_worst model_worst
@@ -197,6 +205,7 @@ if {$compared == 0} {
     fail "no port slack was compared"
 }
 puts $out "# group\tcheck\tflat_worst\tmodel_worst\tleast_difference\tlargest_difference"
+puts "$mode $corner group check flat_worst model_worst least_difference largest_difference (model less flat, ps)"
 foreach key [lsort [dict keys $groups]] {
     lassign [dict get $groups $key] least most flat_worst model_worst
     set line [format "%s\t%s\t%.1f\t%.1f\t%+.1f\t%+.1f" {*}$key $flat_worst $model_worst $least $most]
@@ -204,6 +213,12 @@ foreach key [lsort [dict keys $groups]] {
     puts "$mode $corner $line"
 }
 close $out
+puts "$mode $corner: $compared port slacks compared, [llength $optimistic] more than $tolerance ps optimistic"
+if {[llength $optimistic]} {
+    foreach item [lrange $optimistic 0 19] {
+        puts "  optimistic: $item"
+    }
+    fail "the models show more slack than the flat block at [llength $optimistic] port checks"
+}
 file rename -force $::env(OUTPUT).part $::env(OUTPUT)
-puts "$mode $corner: $compared port slacks compared"
 puts "TIMING_MODEL PASS"
