@@ -18,24 +18,44 @@ final:
 
 # From whatever is built (nothing, on a fresh checkout) to GDS, then the
 # sign-off command and the project's own checks on the final layout. Every
-# check runs even when an earlier one fails.
+# check runs even when an earlier one fails. The own checks that read only
+# the layout run one after another beside the sign-off command, each into its
+# own log, which is shown once the sign-off command has ended. The
+# standby-power check reads sign-off's power of the full-load and the standby
+# window, so it runs last.
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff/gayal_dpc
-FINAL_CHECKS = \
-	"clock tree|ODB_FILE=$(FINAL)/6_final.odb SPEF_FILE=$(FINAL)/6_final.spef FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/clock_tree_report.tcl" \
-	"pointer timing|ODB_FILE=$(FINAL)/6_final.odb SPEF_FILE=$(FINAL)/6_final.spef FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/pointer_timing.tcl" \
-	"Vt share|ODB_FILE=$(FINAL)/6_final.odb FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/vt_share.tcl" \
-	"scan shift|python3 scripts/scan_shift_sim.py $(FINAL)/6_final.odb" \
-	"standby power|python3 scripts/standby_power.py $(FINAL)/6_final.odb --spef $(FINAL)/6_final.spef" \
-	"four-state reset|scripts/fourstate_sim.sh" \
+# sign-off's power of the standby window, for the standby-power check
+STANDBY_OUT ?= $(CURDIR)/build/signoff/standby
+STANDBY_WINDOW = -D power_run=test=standby -D power_from=standby_start_ns -D power_to=standby_end_ns
+CHECK_LOGS = $(CURDIR)/build/signoff/checks
+LAYOUT_CHECKS = \
+	"clock_tree|ODB_FILE=$(FINAL)/6_final.odb SPEF_FILE=$(FINAL)/6_final.spef FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/clock_tree_report.tcl" \
+	"pointer_timing|ODB_FILE=$(FINAL)/6_final.odb SPEF_FILE=$(FINAL)/6_final.spef FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/pointer_timing.tcl" \
+	"Vt_share|ODB_FILE=$(FINAL)/6_final.odb FLOW_HOME=$(FLOW_HOME) $(ODB_TOOL) scripts/vt_share.tcl" \
+	"scan_shift|python3 scripts/scan_shift_sim.py $(FINAL)/6_final.odb" \
+	"four-state_reset|scripts/fourstate_sim.sh" \
 	"latency|python3 scripts/latency.py"
+STANDBY_CHECK = python3 scripts/standby_power.py $(FINAL)/6_final.odb --spef $(FINAL)/6_final.spef \
+	--signoff-power $(SIGNOFF_OUT) $(STANDBY_OUT)
 
 signoff: eco views
-	@failed=""; \
+	@rm -rf $(CHECK_LOGS); mkdir -p $(CHECK_LOGS); failed=""; \
+	( for check in $(LAYOUT_CHECKS); do \
+		log=$(CHECK_LOGS)/$${check%%|*}.log; \
+		sh -c "$${check#*|}" > $$log 2>&1; echo $$? > $$log.status; \
+	done ) & checks=$$!; \
 	signoff run signoff/gayal_dpc.toml --out $(SIGNOFF_OUT) || failed="$$failed sign-off,"; \
-	for check in $(FINAL_CHECKS); do \
-		echo "== $${check%%|*}"; \
-		sh -c "$${check#*|}" || failed="$$failed $${check%%|*},"; \
+	echo "== standby power window"; \
+	signoff run signoff/gayal_dpc.toml --only power $(STANDBY_WINDOW) --out $(STANDBY_OUT) \
+		|| failed="$$failed standby power window,"; \
+	wait $$checks; \
+	for check in $(LAYOUT_CHECKS); do \
+		log=$(CHECK_LOGS)/$${check%%|*}.log; \
+		echo "== $${check%%|*}"; cat $$log; \
+		[ "$$(cat $$log.status 2>/dev/null)" = 0 ] || failed="$$failed $${check%%|*},"; \
 	done; \
+	echo "== standby_power"; \
+	$(STANDBY_CHECK) || failed="$$failed standby_power,"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$${failed%,}" >&2; exit 1; fi
 
 # picture of the routed layout for the README

@@ -44,9 +44,11 @@ remove_fillers
 global_route -start_incremental
 
 # Scan port buffers
-# The chains were stitched after the flow buffered the ports, so some scan
-# ports meet a flop or a gate directly. Each gets a buffer of its own, found
-# by query rather than by name.
+# A guard. The stitching stage (flow/scan_stitch.tcl) gives every scan port a
+# buffer of its own, so on the released layout this step finds no port to
+# buffer (runs e2-eco and m1-make-signoff). A scan port that still meets a
+# flop or a gate directly gets a buffer here, found by query rather than by
+# name.
 proc port_is_buffered {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL"} {

@@ -226,13 +226,15 @@ def check_shares(counts):
 
 # power
 
-def openroad(args, step, output, log, activity_file=None, groups_file=None):
+def openroad(args, step, output, log, activity_file=None, groups_file=None, group_map_file=None):
     env = dict(os.environ, ODB_FILE=str(args.database), SDC_FILE=str(args.sdc), STEP=step, OUTPUT=str(output),
                SPEF_FILE=str(args.spef or ""))
     if activity_file:
         env["ACTIVITY_FILE"] = str(activity_file)
     if groups_file:
         env["GROUPS_OUTPUT"] = str(groups_file)
+    if group_map_file:
+        env["GROUP_MAP_OUTPUT"] = str(group_map_file)
     text = run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(OPENROAD_THREADS),
                 str(ROOT / "scripts/standby_power.tcl")], log, env=env)
     if "STANDBY_POWER FAIL" in text:
@@ -303,6 +305,65 @@ def read_groups(path, total):
     return groups
 
 
+# sign-off's power, from fully annotated activity
+# Columns of power/instances.tsv, and the factor to mW
+INSTANCE_COLUMN = "instance"
+TOTAL_COLUMN = "total_w"
+LEAKAGE_COLUMN = "leakage_w"
+POWER_SCALE = 1e3
+
+
+def read_group_map(path):
+    groups = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 2:
+            fail(f"unparsed line in {path}: {line}")
+        groups[fields[0]] = fields[1]
+    if not groups:
+        fail(f"{path} is empty")
+    return groups
+
+
+def signoff_power(folder, group_of):
+    """Power by group from one sign-off run's power/instances.tsv, in mW, with its window."""
+    report_path = folder / "report.json"
+    table = folder / "power" / "instances.tsv"
+    for path in (report_path, table):
+        if not path.is_file():
+            fail(f"no sign-off power result {path}")
+    report = json.loads(report_path.read_text())
+    figures = report.get("figures", {})
+    lines = table.read_text().splitlines()
+    if len(lines) < 2:
+        fail(f"{table} holds no instance")
+    header = lines[0].split("\t")
+    columns = {name: index for index, name in enumerate(header)}
+    for name in (INSTANCE_COLUMN, TOTAL_COLUMN, LEAKAGE_COLUMN):
+        if name not in columns:
+            fail(f"{table} has no column {name} (it has {', '.join(header)})")
+    sums = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            fail(f"unparsed line in {table}: {line}")
+        name = fields[columns[INSTANCE_COLUMN]]
+        if name not in group_of:
+            fail(f"instance {name} of {table} has no group")
+        try:
+            total = float(fields[columns[TOTAL_COLUMN]]) * POWER_SCALE
+            leakage = float(fields[columns[LEAKAGE_COLUMN]]) * POWER_SCALE
+        except ValueError:
+            fail(f"unparsed figure in {table}: {line}")
+        group = group_of[name]
+        cells, leakage_sum, total_sum = sums.get(group, (0, 0.0, 0.0))
+        sums[group] = (cells + 1, leakage_sum + leakage, total_sum + total)
+    missing = set(group_of.values()) - set(sums)
+    if missing - {"fill and taps"}:
+        fail(f"{table} has no instance of the groups {sorted(missing)}")
+    return figures, sums
+
+
 # report
 
 # Flop counts of the specification's estimate, section "Clock tree and standby power"
@@ -326,12 +387,9 @@ def paragraph(text):
     return textwrap.wrap(text, 76, break_on_hyphens=False) + [""]
 
 
-def report_text(args, windows, period_ns, coverage, results, power, ratio):
+def report_text(args, windows, period_ns, coverage, results, power, ratio, signoff=None):
     standby_totals, standby = results["standby"]
     workload_totals, workload = results["workload"]
-
-    def share(groups, keys, column=4):
-        return sum(groups[key][column] for key in keys if key in groups)
 
     cycles = {name: (end - start) / period_ns for name, (start, end) in windows.items()}
     parasitics = f"extracted, ``{args.spef.name}`` of the run" if args.spef else "estimated from placement"
@@ -352,15 +410,27 @@ def report_text(args, windows, period_ns, coverage, results, power, ratio):
                        "use, which the typical corner stands for, and the table macro has a power view at the "
                        "typical corner only, so the macro figures below can be given only there.")
 
+    if signoff is None:
+        fail("the report needs sign-off's power runs (--signoff-power)")
+    signoff_cells = {name: signoff[name]["cells_mw"] for name in WINDOWS}
+    signoff_ratio = 100.0 * signoff_cells["standby"] / signoff_cells["workload"]
+    signoff_groups = {name: signoff[name]["groups"] for name in WINDOWS}
+
     lines += ["Activity", "--------", ""]
-    lines += paragraph("Activity comes from two runs of the testbench (tb/gayal_dpc_tb.sv), built with Verilator "
-                       "from the RTL and recorded as SAIF over a window of each run. Register outputs, clock gate "
-                       "outputs, input ports and macro outputs of the netlist are annotated from the register or "
-                       "net of the same RTL name. At least 95% of the registers and macro outputs and every port "
-                       "and clock gate must be found, and the timer propagates activity through the logic "
-                       "between them.")
+    lines += paragraph("Both figures below come from the same two runs of the testbench (tb/gayal_dpc_tb.sv) and "
+                       "the same window of each, and differ in how the activity reaches the cells.")
+    lines += paragraph("Sign-off's power check runs each bench run on the final netlist itself and records the "
+                       "activity of every pin over the window, clock pins included, from the simulation. Its "
+                       f"output folders are ``{signoff['workload']['folder']}`` (full load) and "
+                       f"``{signoff['standby']['folder']}`` (standby), and ``power/instances.tsv`` in each gives "
+                       "the power of every instance.")
+    lines += paragraph("This script's own estimate builds the bench from the RTL with Verilator and records SAIF "
+                       "over the window. Register outputs, clock gate outputs, input ports and macro outputs of "
+                       "the netlist are annotated from the register or net of the same RTL name (at least 95% of "
+                       "the registers and macro outputs and every port and clock gate must be found), and the "
+                       "timer propagates activity through the logic between them.")
     lines += rst_table(
-        ["Window", "Bench run", "From, ns", "To, ns", "Core cycles", "Annotated driver pins"],
+        ["Window", "Bench run", "From, ns", "To, ns", "Core cycles", "Driver pins annotated by this script"],
         [["Full load", "``+test=workload``", f"{windows['workload'][0]:,}", f"{windows['workload'][1]:,}",
           f"{cycles['workload']:,.0f}", f"{coverage['workload'][0]:,} of {coverage['workload'][1]:,}"],
          ["Standby", "``+test=standby``", f"{windows['standby'][0]:,}", f"{windows['standby'][1]:,}",
@@ -373,46 +443,84 @@ def report_text(args, windows, period_ns, coverage, results, power, ratio):
 
     lines += ["Totals", "------", ""]
     lines += rst_table(
-        ["Figure", "Standby", "Full load", "Ratio", "Limit"],
-        [["Standard cells", f"{power['standby']:.3f} mW", f"{power['workload']:.3f} mW", f"{ratio:.1f}%",
-          f"{args.limit:g}%"]],
-        [30, 17, 17, 16, 20])
-    lines += paragraph(f"The standby power is {ratio:.1f}% of the full-load power, so the limit is "
-                       + ("met." if ratio <= args.limit else "missed."))
+        ["Standard cells", "Standby", "Full load", "Ratio", "Limit"],
+        [["Sign-off's recorded activity (the measurement)", f"{signoff_cells['standby']:.3f} mW",
+          f"{signoff_cells['workload']:.3f} mW", f"{signoff_ratio:.1f}%", f"{args.limit:g}%"],
+         ["Propagated activity (this script's estimate)", f"{power['standby']:.3f} mW",
+          f"{power['workload']:.3f} mW", f"{ratio:.1f}%", f"{args.limit:g}%"]],
+        [34, 16, 16, 14, 20])
+    lines += paragraph(f"The measurement is sign-off's figure, {signoff_ratio:.1f}%, so the limit is "
+                       + ("met" if signoff_ratio <= args.limit else "missed")
+                       + f"; the estimate, {ratio:.1f}%, is shown beside it. Sign-off's figure is taken because "
+                       "its activity is recorded at the pins of the final netlist rather than propagated "
+                       "through the logic, and because it is the figure that sign-off's own power and IR drop "
+                       "checks use. The check fails if either figure is above the limit.")
+
+    def group_mw(groups, keys, column):
+        return sum(groups[key][column] for key in keys if key in groups)
+
+    logic_keys = ["logic"]
+    tree_and_register_keys = [key for key, _ in BRANCHES if key not in ("logic", "fill and taps")]
+    differences = {}
+    for name in WINDOWS:
+        own = results[name][1]
+        differences[name] = (group_mw(own, logic_keys, 4) - group_mw(signoff_groups[name], logic_keys, 2),
+                             group_mw(own, tree_and_register_keys, 4)
+                             - group_mw(signoff_groups[name], tree_and_register_keys, 2))
+    lines += paragraph(
+        "The two differ mostly in the logic between the registers. At full load the estimate gives the logic and "
+        f"buffers {differences['workload'][0]:+.3f} mW against sign-off, and the clock trees and registers "
+        f"{differences['workload'][1]:+.3f} mW; in standby the figures are {differences['standby'][0]:+.3f} and "
+        f"{differences['standby'][1]:+.3f} mW. Propagation takes each cell's inputs as independent, so through "
+        "the slot datapath (the pattern index, table read, FIR and code registers of 24 slots) it counts "
+        "transitions that the recorded activity shows to cancel or not to occur. That raises the full-load "
+        "figure more than the standby one, in which the slot pipelines are stopped, so the estimate's ratio is "
+        "the lower. Sign-off simulates without cell delays, so, as its report notes, glitch power is left "
+        "out of its figures.")
 
     lines += ["Where the power goes", "--------------------", ""]
     rows = []
-    counted = [key for key, _ in BRANCHES if key != "fill and taps"]
+    standby_cells = 0
     for key, label in BRANCHES:
-        if key not in standby and key not in workload:
+        if key not in signoff_groups["standby"] and key not in signoff_groups["workload"]:
             continue
-        cells, _, _, leakage, total = standby.get(key, [0, 0, 0, 0, 0])
-        if key == "fill and taps" and max(total, workload.get(key, [0] * 5)[4]) < 0.0005:
+        cells, leakage, total = signoff_groups["standby"].get(key, (0, 0.0, 0.0))
+        full = signoff_groups["workload"].get(key, (0, 0.0, 0.0))[2]
+        if key == "fill and taps" and max(total, full) < 0.0005:
             continue
-        rows.append([label, f"{cells:,}", f"{total:.3f}", f"{leakage:.3f}", f"{workload.get(key, [0] * 5)[4]:.3f}"])
-    standby_leakage = share(standby, [key for key, _ in BRANCHES], 3)
-    rows.append(["Standard cells", f"{sum(standby[key][0] for key in counted if key in standby):,}",
-                 f"{power['standby']:.3f}", f"{standby_leakage:.3f}", f"{power['workload']:.3f}"])
-    lines += rst_table(["Group", "Cells", "Standby, mW", "Of which leakage, mW", "Full load, mW"], rows,
-                       [40, 12, 16, 16, 16])
+        standby_cells += cells
+        own_standby = standby.get(key, [0, 0, 0, 0, 0])[4]
+        own_full = workload.get(key, [0, 0, 0, 0, 0])[4]
+        rows.append([label, f"{cells:,}", f"{total:.3f}", f"{leakage:.3f}", f"{full:.3f}", f"{own_standby:.3f}",
+                     f"{own_full:.3f}"])
+    signoff_leakage = sum(leakage for key, (_, leakage, _) in signoff_groups["standby"].items() if key != "macros")
+    rows.append(["Standard cells", f"{standby_cells:,}", f"{signoff_cells['standby']:.3f}",
+                 f"{signoff_leakage:.3f}", f"{signoff_cells['workload']:.3f}", f"{power['standby']:.3f}",
+                 f"{power['workload']:.3f}"])
+    lines += rst_table(["Group", "Cells", "Standby, mW", "Of which leakage, mW", "Full load, mW",
+                        "Estimate standby, mW", "Estimate full load, mW"], rows, [28, 10, 12, 12, 12, 13, 13])
 
-    ungated = share(standby, ["tree core_clk", "registers core_clk"])
-    lanes = share(standby, ["tree lane_clk", "registers lane_clk"])
-    copies = share(standby, ["tree write gate", "registers write gate"])
-    stopped = share(standby, ["tree channel gate", "registers channel gate"])
-    stopped_leakage = share(standby, ["tree channel gate", "registers channel gate"], 3)
-    logic = share(standby, ["logic"])
-    fill_left_out = len(rows) == len([key for key in counted if key in standby or key in workload]) + 1
-    lines += paragraph("Each clock tree group holds the buffers and inverters of that branch, and each register "
-                       "group the registers that the branch clocks, with the power of their clock pins. Logic "
-                       "and buffers are counted apart, whatever their domain."
-                       + (" Taps and fill cells draw no power and are left out." if fill_left_out else ""))
-    lines += paragraph(f"Of the {power['standby']:.3f} mW in standby, the ungated branch of the core clock with its "
-                       f"registers takes {ungated:.3f} mW and the four lane domains {lanes:.3f} mW. The write-gated "
-                       f"copies and write ports take {copies:.3f} mW, because their gates open only for the four "
-                       f"writes of the window. The stopped slot pipelines still draw {stopped:.3f} mW, of which "
-                       f"{stopped_leakage:.3f} mW is leakage, and the logic {logic:.3f} mW. Leakage over all "
-                       f"standard cells is {standby_leakage:.3f} mW.")
+    measured = signoff_groups["standby"]
+
+    def share(keys, column=2):
+        return group_mw(measured, keys, column)
+
+    ungated = share(["tree core_clk", "registers core_clk"])
+    lanes = share(["tree lane_clk", "registers lane_clk"])
+    copies = share(["tree write gate", "registers write gate"])
+    stopped = share(["tree channel gate", "registers channel gate"])
+    stopped_leakage = share(["tree channel gate", "registers channel gate"], 1)
+    logic = share(["logic"])
+    lines += paragraph("The first five columns are sign-off's, the last two this script's estimate. Each clock "
+                       "tree group holds the buffers and inverters of that branch, and each register group the "
+                       "registers that the branch clocks, with the power of their clock pins. Logic and buffers "
+                       "are counted apart, whatever their domain.")
+    lines += paragraph(f"Of the {signoff_cells['standby']:.3f} mW in standby, the ungated branch of the core clock "
+                       f"with its registers takes {ungated:.3f} mW and the four lane domains {lanes:.3f} mW. The "
+                       f"write-gated copies and write ports take {copies:.3f} mW, because their gates open only "
+                       f"for the four writes of the window. The stopped slot pipelines still draw {stopped:.3f} mW, "
+                       f"of which {stopped_leakage:.3f} mW is leakage, and the logic {logic:.3f} mW. Leakage over "
+                       f"all standard cells is {signoff_leakage:.3f} mW.")
 
     registers = {key: standby.get(key, [0])[0] for key in ESTIMATE_FLOPS}
     clocked = registers["registers core_clk"] + registers["registers lane_clk"] / 4
@@ -431,20 +539,24 @@ def report_text(args, windows, period_ns, coverage, results, power, ratio):
                        [40, 20, 20, 20])
     lines += paragraph(f"Counted the same way, the layout clocks {clocked:,.0f} flop equivalents in standby against "
                        f"{full:,.0f} at full load, or {100.0 * clocked / full:.0f}%. The measured power share of "
-                       f"{ratio:.1f}% is " + ("lower, because the logic of the stopped slots, most of the cells, "
-                       "no longer switches." if ratio < 100.0 * clocked / full else "not lower."))
+                       f"{signoff_ratio:.1f}% is " + ("lower, because the logic of the stopped slots, most of the "
+                       "cells, no longer switches." if signoff_ratio < 100.0 * clocked / full else "not lower."))
 
     standby_macros = 1e3 * standby_totals["Macro"][3]
     workload_macros = 1e3 * workload_totals["Macro"][3]
+    signoff_macros = {name: signoff_groups[name].get("macros", (0, 0.0, 0.0))[2] for name in WINDOWS}
     budget = MACRO_COUNT * MACRO_BUDGET_MW
-    with_macros = 100.0 * (power["standby"] + standby_macros) / (power["workload"] + budget)
+    with_macros = 100.0 * (signoff_cells["standby"] + signoff_macros["standby"]) / (
+        signoff_cells["workload"] + signoff_macros["workload"])
     lines += ["Table macros", "------------", ""]
-    lines += paragraph(f"The macros are left out of the ratio. Their typical view gives {standby_macros:.3f} mW for "
-                       f"the 24 in standby and {workload_macros:.3f} mW at full load. The power grid is sized for "
-                       f"{MACRO_BUDGET_MW:g} mW in each macro at full load, {budget:.0f} mW in all. With that figure at "
-                       f"full load and the view's figure in standby, the whole block draws "
-                       f"{power['standby'] + standby_macros:.3f} mW against {power['workload'] + budget:.3f} mW, "
-                       f"or {with_macros:.1f}%.")
+    lines += paragraph(f"The macros are left out of the ratio. Sign-off's instance table gives "
+                       f"{signoff_macros['standby']:.3f} mW for the 24 in standby and "
+                       f"{signoff_macros['workload']:.3f} mW at full load from their typical view (the estimate: "
+                       f"{standby_macros:.3f} and {workload_macros:.3f} mW). With those, the whole block draws "
+                       f"{signoff_cells['standby'] + signoff_macros['standby']:.3f} mW in standby against "
+                       f"{signoff_cells['workload'] + signoff_macros['workload']:.3f} mW, or {with_macros:.1f}%. "
+                       f"The power grid is sized for {MACRO_BUDGET_MW:g} mW in each macro at full load, "
+                       f"{budget:.0f} mW in all, and sign-off's IR drop check adds that figure to each macro's own.")
     return "\n".join(lines)
 
 
@@ -461,6 +573,9 @@ def main():
     parser.add_argument("--run", help="name of the run that built the database, for the report")
     parser.add_argument("--commit", help="commit of the database's sources, for the report")
     parser.add_argument("--target", default="standby-power-report", help="make target named in the report")
+    parser.add_argument("--signoff-power", type=Path, nargs=2, metavar=("FULL_LOAD", "STANDBY"),
+                        help="output folders of sign-off's power check over the full-load and the standby window; "
+                             "their ratio is then the measurement")
     args = parser.parse_args()
     if args.report and not (args.run and args.commit):
         fail("a report needs --run and --commit")
@@ -470,6 +585,9 @@ def main():
     for path in (args.database, args.sdc, args.spef):
         if path and not path.is_file():
             fail(f"no file {path}")
+    for folder in args.signoff_power or ():
+        if not folder.is_dir():
+            fail(f"no sign-off output folder {folder}")
     args.work.mkdir(parents=True, exist_ok=True)
     work = args.work.resolve()
 
@@ -515,7 +633,8 @@ def main():
     def power_run(name):
         report = work / f"{name}_power.rpt"
         groups_file = work / f"{name}_groups.tsv"
-        openroad(args, "power", report, work / f"{name}_power.log", activity_files[name], groups_file)
+        group_map = work / "group_map.tsv" if name == "workload" else None
+        openroad(args, "power", report, work / f"{name}_power.log", activity_files[name], groups_file, group_map)
         totals = read_power(report)
         return totals, read_groups(groups_file, standard_cell_mw(totals))
 
@@ -537,13 +656,42 @@ def main():
         fail("the workload draws no power")
     ratio = 100.0 * power["standby"] / power["workload"]
     print(f"database {args.database}, typical corner (TT, 0.7 V, 25 C)")
-    print(f"standby {power['standby']:.3f} mW against workload {power['workload']:.3f} mW: {ratio:.1f}% "
-          f"(limit {args.limit:g}%)")
+    print(f"propagated activity: standby {power['standby']:.3f} mW against workload {power['workload']:.3f} mW: "
+          f"{ratio:.1f}% (limit {args.limit:g}%)")
+
+    # sign-off's fully annotated activity over the same windows
+    signoff = None
+    if args.signoff_power:
+        group_of = read_group_map(work / "group_map.tsv")
+        signoff = {}
+        for name, folder in zip(WINDOWS, args.signoff_power):
+            figures, sums = signoff_power(folder.resolve(), group_of)
+            # the same window as this script's
+            length_ns = windows[name][1] - windows[name][0]
+            if abs(figures.get("workload_ns", -1.0) - length_ns) > 1.0:
+                fail(f"sign-off's {name} power in {folder} covers {figures.get('workload_ns')} ns, "
+                     f"not the {length_ns} ns window")
+            cells_mw = sum(total for group, (_, _, total) in sums.items() if group != "macros")
+            signoff[name] = {"figures": figures, "groups": sums, "cells_mw": cells_mw, "folder": folder}
+            print(f"sign-off {name}: {cells_mw:.3f} mW in standard cells, macros "
+                  f"{sums.get('macros', (0, 0, 0))[2]:.3f} mW left out ({folder})")
+            for key, label in BRANCHES:
+                if key in sums:
+                    cells, leakage, total = sums[key]
+                    print(f"  sign-off {name} {label}: {cells} cells, {total:.3f} mW, leakage {leakage:.3f} mW")
+        if signoff["workload"]["cells_mw"] <= 0:
+            fail("sign-off's workload window draws no power")
+        signoff_ratio = 100.0 * signoff["standby"]["cells_mw"] / signoff["workload"]["cells_mw"]
+        print(f"sign-off's annotated activity: standby {signoff['standby']['cells_mw']:.3f} mW against workload "
+              f"{signoff['workload']['cells_mw']:.3f} mW: {signoff_ratio:.1f}% (limit {args.limit:g}%)")
     if args.report:
-        args.report.write_text(report_text(args, windows, period_ns, coverage, results, power, ratio))
+        args.report.write_text(report_text(args, windows, period_ns, coverage, results, power, ratio, signoff))
         print(f"wrote {args.report}")
     if ratio > args.limit:
-        fail(f"standby power is {ratio:.1f}% of the workload's, above {args.limit:g}%")
+        fail(f"standby power is {ratio:.1f}% of the workload's with propagated activity, above {args.limit:g}%")
+    if signoff and signoff_ratio > args.limit:
+        fail(f"standby power is {signoff_ratio:.1f}% of the workload's with sign-off's activity, "
+             f"above {args.limit:g}%")
     print("STANDBY_POWER PASS")
 
 

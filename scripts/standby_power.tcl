@@ -175,9 +175,14 @@ dict for {name found} $tree_cells {
     dict set groups $name "tree $found"
 }
 
-# power by group, with the four lane clocks as one domain
+# power by group, with the four lane clocks as one domain. GROUP_MAP_OUTPUT, if set, receives
+# the group of every instance, by the timer's name.
 set scene [sta::cmd_scene]
 set sums [dict create]
+set group_map ""
+if {[info exists ::env(GROUP_MAP_OUTPUT)]} {
+    set group_map [open $::env(GROUP_MAP_OUTPUT) w]
+}
 foreach inst [get_cells *] {
     set name [get_full_name $inst]
     set odb_inst [sta::sta_to_db_inst $inst]
@@ -195,6 +200,9 @@ foreach inst [get_cells *] {
         set group "logic"
     }
     regsub {lane_clk\d} $group lane_clk group
+    if {$group_map ne ""} {
+        puts $group_map "$name\t$group"
+    }
     set figures [sta::instance_power $inst $scene]
     if {[llength $figures] != 4} {
         fail "no power for $name"
@@ -205,6 +213,9 @@ foreach inst [get_cells *] {
         lappend updated [expr {$sum + $figure}]
     }
     dict set sums $group $updated
+}
+if {$group_map ne ""} {
+    close $group_map
 }
 set out [open $::env(GROUPS_OUTPUT) w]
 dict for {group figures} $sums {

@@ -3,14 +3,26 @@ include = "signoff/gayal_dpc.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's FLOW_VARIANT
+# the flow's FLOW_VARIANT, and the bench run and window whose activity gives
+# power and IR drop: full load by default, standby with
+# -D power_run=test=standby -D power_from=standby_start_ns -D power_to=standby_end_ns
 [vars]
 variant = "eco"
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
 
 [files]
 synth = "build/flow/results/asap7/gayal_dpc/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/gayal_dpc/$variant/6_final.odb"
 gds = "build/flow/results/asap7/gayal_dpc/$variant/6_final.gds"
+
+# Power and IR drop are judged over the full-load window that the bench
+# prints, not over the whole run, most of which loads tables and locks lanes
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[mode]]
 name = "func"
