@@ -13,7 +13,7 @@ gayal_dpc,exceptions,11
 gayal_dpc,hold_slack_ns,0.009488
 gayal_dpc,max_delays_ns,0.85
 gayal_dpc,period_ns,0.941176
-gayal_dpc,power_mw,101.426
+gayal_dpc,power_mw,188.172
 gayal_dpc,setup_slack_ns,0.020584
 gayal_dpc,synth_cells,64627
 gayal_dpc,timed_endpoints,49669

@@ -20,6 +20,8 @@ WINDOW_UM = 10.0
 HALO_UM = 5.0
 # share of the layers that must name a window's square
 VOTE_SHARE = 0.8
+# a window's file has at least this many layers that fit one window; the whole die has few
+LEAST_LAYERS = 10
 
 
 class CheckFailed(Exception):
@@ -56,8 +58,8 @@ def window_boxes(folder, columns, rows, die):
                 continue
             centre = box.center()
             votes[(math.floor(centre.x / width), math.floor(centre.y / height))] += 1
-        if not votes:
-            raise CheckFailed(f"{path}: no layer fits one window")
+        if sum(votes.values()) < LEAST_LAYERS:
+            raise CheckFailed(f"{path}: {sum(votes.values())} layers fit one window, fewer than {LEAST_LAYERS}")
         (column, row), count = votes.most_common(1)[0]
         if count < VOTE_SHARE * sum(votes.values()):
             raise CheckFailed(f"{path}: the layers name {len(votes)} squares, the most named by {count} "
