@@ -39,7 +39,7 @@ VIEW_LIBS := $(foreach model,$(VIEW_MODELS),$(VIEWS)/gayal_dpc_$(model)_late.lib
 VIEW_CHECKS := $(VIEW_MODELS:%=$(VIEWS)/check/model_%.tsv)
 VIEW_FILES := $(VIEWS)/gayal_dpc.gds $(VIEWS)/gayal_dpc.v $(VIEWS)/gayal_dpc.spef $(VIEWS)/gayal_dpc.lef \
 	$(VIEW_MODES:%=$(VIEWS)/gayal_dpc_%.sdc) $(VIEW_LIBS)
-VIEW_INPUTS = $(LAYOUT) flow/views.tcl flow/timing_models.tcl $(wildcard $(CONSTRAINTS)/*.sdc)
+VIEW_INPUTS = $(LAYOUT) flow/views.tcl flow/timing_models.tcl flow/shift_case.tcl $(wildcard $(CONSTRAINTS)/*.sdc)
 VIEW_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS) CONSTRAINTS=$(CONSTRAINTS)
 
 views: $(VIEW_FILES) $(VIEW_CHECKS)

@@ -89,7 +89,13 @@ rename set_driving_cell {}
 proc set_driving_cell {args} {}
 if {[catch {
     read_spef $::env(SPEF_FILE)
+    if {$mode eq "shift"} {
+        source [file dirname [file normalize [info script]]]/shift_case.tcl
+    }
     source $::env(CONSTRAINTS)/$mode.sdc
+    if {$mode eq "shift"} {
+        puts "VIEWS: shift case on $::shift_case_pins scan flop SE pins"
+    }
 } message]} {
     fail "constraints: $message"
 }

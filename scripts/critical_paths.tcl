@@ -35,7 +35,13 @@ if {[catch {
     read_db $::env(ODB_FILE)
     set ::clock_tree_built 1
     read_spef $::env(SPEF_FILE)
+    if {$mode eq "shift"} {
+        source flow/shift_case.tcl
+    }
     read_sdc constraints/$mode.sdc
+    if {$mode eq "shift"} {
+        puts "shift case on $::shift_case_pins scan flop SE pins"
+    }
 } message]} {
     fail "setup: $message"
 }

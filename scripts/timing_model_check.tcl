@@ -53,6 +53,21 @@ close $file
 if {[dict size $references] != 5 || [dict size $flat] < 300} {
     fail "$::env(FLAT_FIGURES) holds [dict size $references] clocks and [dict size $flat] ports"
 }
+# Every port that carries data in the mode must be timed in the flat block, so that a port that
+# the timer leaves untimed on both sides can't pass unseen: in shift the scan ports, in func the
+# data and control ports. The resets are bounded inside, and scan_en is held in shift.
+set untimed {}
+dict for {name figures} $flat {
+    lassign $figures direction setup hold
+    set carries [expr {$mode eq "shift" ? [string match scan_* $name] && $name ne "scan_en"
+                       : ![string match scan_* $name] || $name eq "scan_en"}]
+    if {$carries && ![string match *rst* $name] && ($setup eq "-" || $hold eq "-")} {
+        lappend untimed $name
+    }
+}
+if {[llength $untimed]} {
+    fail "[llength $untimed] ports are untimed in the flat block in $mode mode: [lrange $untimed 0 9]"
+}
 
 # Wrapper with the block's ports, from the header of the final netlist
 set declarations {}
