@@ -34,8 +34,10 @@ def window_boxes(folder, columns, rows, die):
     A window's file holds, flat, every shape that touches the window, so each layer's extent
     reaches past it by the cells and wires that cross its edge, and long wires and the die
     boundary much further. Each layer whose extent fits in a window widened by HALO_UM on each
-    side votes for the grid square of the die (columns by rows) that holds its centre, and the
-    window is the square that at least VOTE_SHARE of them name.
+    side votes, with the area of its extent, for the grid square of the die (columns by rows)
+    that holds the extent's centre, so that a small cell at the window's edge does not outvote
+    the wires over a macro; the window is the square that holds at least VOTE_SHARE of the
+    votes.
     """
     drc = folder / "drc"
     if not drc.is_dir():
@@ -52,18 +54,20 @@ def window_boxes(folder, columns, rows, die):
         if len(tops) != 1:
             raise CheckFailed(f"{path} has {len(tops)} top cells")
         votes = Counter()
+        layers = 0
         for index in layout.layer_indexes():
             box = tops[0].dbbox_per_layer(index)
             if box.empty() or box.width() > width + 2 * HALO_UM or box.height() > height + 2 * HALO_UM:
                 continue
             centre = box.center()
-            votes[(math.floor(centre.x / width), math.floor(centre.y / height))] += 1
-        if sum(votes.values()) < LEAST_LAYERS:
-            raise CheckFailed(f"{path}: {sum(votes.values())} layers fit one window, fewer than {LEAST_LAYERS}")
-        (column, row), count = votes.most_common(1)[0]
-        if count < VOTE_SHARE * sum(votes.values()):
-            raise CheckFailed(f"{path}: the layers name {len(votes)} squares, the most named by {count} "
-                              f"of {sum(votes.values())}")
+            votes[(math.floor(centre.x / width), math.floor(centre.y / height))] += box.area()
+            layers += 1
+        if layers < LEAST_LAYERS:
+            raise CheckFailed(f"{path}: {layers} layers fit one window, fewer than {LEAST_LAYERS}")
+        (column, row), weight = votes.most_common(1)[0]
+        if weight < VOTE_SHARE * sum(votes.values()):
+            raise CheckFailed(f"{path}: the layers name {len(votes)} squares, the most with "
+                              f"{100 * weight / sum(votes.values()):.0f}% of their extents' area")
         if not (0 <= column < columns and 0 <= row < rows):
             raise CheckFailed(f"{path}: window ({column}, {row}) lies outside the die")
         positions.add((column, row))
@@ -75,22 +79,60 @@ def window_boxes(folder, columns, rows, die):
 WINDOW_GLOB = "*.gds"
 
 
+def read_list(path):
+    """Windows of earlier draws, from a list that this script wrote: draw, column, row."""
+    draws = {}
+    if not path.is_file():
+        return draws
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 3:
+            raise CheckFailed(f"{path}:{number}: unparsed line")
+        try:
+            draws.setdefault(fields[0], set()).add((int(fields[1]), int(fields[2])))
+        except ValueError:
+            raise CheckFailed(f"{path}:{number}: unparsed window") from None
+    return draws
+
+
+def write_list(path, draws, die):
+    lines = [f"# DRC windows checked by each draw of sign-off's drc check on the final layout, die {die[0]:g} x "
+             f"{die[1]:g} um; written by scripts/drc_windows.py --list",
+             "# draw\tcolumn\trow"]
+    for draw in sorted(draws):
+        lines += [f"{draw}\t{column}\t{row}" for column, row in sorted(draws[draw])]
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folders", type=Path, nargs="+", help="output folders of drc runs")
+    parser.add_argument("folders", type=Path, nargs="*", help="output folders of drc runs")
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH_UM", "HEIGHT_UM"))
+    parser.add_argument("--list", type=Path, help="windows of earlier draws, by draw; the folders' draws are added")
     args = parser.parse_args()
     columns, rows = math.ceil(args.die[0] / WINDOW_UM), math.ceil(args.die[1] / WINDOW_UM)
     total = columns * rows
-    union = set()
+    draws = read_list(args.list) if args.list else {}
     for folder in args.folders:
         positions = window_boxes(folder, columns, rows, args.die)
-        new = positions - union
-        union |= positions
-        print(f"{folder}: {len(positions)} windows, {len(new)} new, {len(union)} of {total} so far")
+        name = folder.name
+        if name in draws and draws[name] != positions:
+            raise CheckFailed(f"draw {name} is listed with other windows than {folder} holds")
+        draws[name] = positions
+    if not draws:
+        raise CheckFailed("no draw given")
+    union = set()
+    for name in sorted(draws):
+        new = draws[name] - union
+        union |= draws[name]
+        print(f"{name}: {len(draws[name])} windows, {len(new)} new, {len(union)} of {total} so far")
     missing = sorted(set((column, row) for column in range(columns) for row in range(rows)) - union)
     print(f"never checked (column, row): {missing if len(missing) <= 40 else str(missing[:40]) + ' ...'}")
-    print(f"DRC_WINDOWS {len(union)} of {total} windows covered by {len(args.folders)} draws")
+    if args.list:
+        write_list(args.list, draws, args.die)
+    print(f"DRC_WINDOWS {len(union)} of {total} windows covered by {len(draws)} draws")
 
 
 if __name__ == "__main__":
