@@ -8,6 +8,7 @@ together, out of the die's count.
 """
 
 import argparse
+import json
 import math
 import sys
 from collections import Counter
@@ -42,6 +43,13 @@ def window_boxes(folder, columns, rows, die):
     drc = folder / "drc"
     if not drc.is_dir():
         raise CheckFailed(f"no drc folder in {folder}")
+    # the window files are written before the deck runs, so only a finished, passing draw counts
+    report = folder / "report.json"
+    if not report.is_file():
+        raise CheckFailed(f"{folder} has no report.json: the draw has not finished")
+    status = json.loads(report.read_text()).get("checks", {}).get("drc", {}).get("status")
+    if status != "pass":
+        raise CheckFailed(f"the drc check of {folder} did not pass (status {status})")
     files = sorted(drc.glob(WINDOW_GLOB))
     if not files:
         raise CheckFailed(f"no window GDS in {drc}")

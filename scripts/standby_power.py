@@ -672,7 +672,12 @@ def main():
                 fail(f"sign-off's {name} power in {folder} covers {figures.get('workload_ns')} ns, "
                      f"not the {length_ns} ns window")
             cells_mw = sum(total for group, (_, _, total) in sums.items() if group != "macros")
-            signoff[name] = {"figures": figures, "groups": sums, "cells_mw": cells_mw, "folder": folder}
+            shown = folder.resolve()
+            if shown.is_relative_to(ROOT):
+                shown = shown.relative_to(ROOT)
+            elif folder.resolve().is_relative_to((ROOT / "build").resolve()):
+                shown = Path("build") / folder.resolve().relative_to((ROOT / "build").resolve())
+            signoff[name] = {"figures": figures, "groups": sums, "cells_mw": cells_mw, "folder": shown}
             print(f"sign-off {name}: {cells_mw:.3f} mW in standard cells, macros "
                   f"{sums.get('macros', (0, 0, 0))[2]:.3f} mW left out ({folder})")
             for key, label in BRANCHES:
