@@ -54,8 +54,12 @@ VSS straps 5.4 um apart. The chip grid must connect to them from above.
 
 The block's own grid, M1 to M9, may drop at most 2.5% per rail with 3 mW in
 each table macro (72 mW for the 24), and the chip grid's drop comes on top.
-Sign-off run s2-signoff measured 0.75% on VDD and 0.85% on VSS on the final
-layout, fed over the M9 straps.
+Sign-off judges the drop at the power of the workload's full-load window,
+188.2 mW at TT, of which 44.3 mW is in the standard cells; it adds the 3 mW
+to each macro's own Liberty power, so the drop counts about 6 mW a macro.
+Run s4-signoff, on the rebuilt layout r3-rebuild, measured 0.95% (6.7 mV) on VDD and 1.40% (9.8 mV) on
+VSS on the final layout, fed over the M9 straps with ideal supplies. Each
+rail carries about 270 mA at full load, 206 mA of it in the macros.
 
 Clocks
 ------
@@ -381,8 +385,10 @@ views/.
    * - ``gayal_dpc.lef``
      - The abstract: signal pins on the edges, supply pins on M9, M1 to M9
        blocked. The five clock ports are marked ``USE CLOCK``.
-   * - ``gayal_dpc_func_SS.lib`` and so on
-     - Timing models for ``func`` and ``shift`` at SS, TT and FF.
+   * - ``gayal_dpc_func_SS_late.lib``, ``gayal_dpc_func_SS_early.lib`` and so on
+     - Timing models for ``func`` and ``shift`` at SS, TT and FF, a late
+       and an early model for each mode and corner (section "Timing
+       models").
    * - ``gayal_dpc.v``
      - The final gate netlist with the scan chains stitched.
    * - ``gayal_dpc.spef``
@@ -395,28 +401,68 @@ Timing models
 ~~~~~~~~~~~~~
 
 Use the ``func`` models for functional timing and the ``shift`` models for
-scan shift, where ``scan_en`` is held high and has no arcs. Each model
-carries the block's insertion as clock tree arcs on its five clock pins and
-inside its port arcs, so the chip must time the block with its clocks
-propagated. With ideal clocks the port slacks of our read-back were wrong by
-up to 300 ps. Every data port's arcs relate to the clock of the registers
-behind it: ``lane_dataN`` to ``lane_clkN``, ``mute``, ``dac_*`` and
-``stat_*`` to ``core_clk``, the scan ports to their chain's clock, and
-``scan_en`` in ``func`` to all five. The models are written without the port
-driver, so an input arc starts from the edge at the pin and the chip's own
-driver and wire come on top. The reset ports have setup arcs to the clocks
-of their synchronizers, and the chip should time them as asynchronous,
-because the block meets their 850 ps bound inside.
-
-Each model was read back in OpenSTA in a wrapper with the block's port
-constraints, and its port slacks were compared with the flat block's
-(``scripts/timing_model_check.tcl``, from ``make views``). On e2-eco the
-model shows more slack than the flat block by up to the figures below, and a
-negative figure means less slack at every port of the group.
+scan shift, where ``scan_en`` is held high and has no arcs. Each mode and
+corner has two models of the same cell, ``gayal_dpc``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 30 35 35
+
+   * - File
+     - Serves
+     - Read with
+   * - ``gayal_dpc_MODE_CORNER_late.lib``
+     - setup checks and the latest clock to output (max analysis)
+     - ``read_liberty -max``
+   * - ``gayal_dpc_MODE_CORNER_early.lib``
+     - hold checks and the earliest clock to output (min analysis)
+     - ``read_liberty -min``
+
+In OpenSTA, for one corner::
+
+    define_corners ss
+    read_liberty -corner ss -max views/gayal_dpc_func_SS_late.lib
+    read_liberty -corner ss -min views/gayal_dpc_func_SS_early.lib
+
+Every number comes from the timer's analysis of the flat block with its
+SPEF and the block's derates (``flow/timing_models.tcl``, run by
+``make views``). A setup constraint takes the late data path from the port
+and the early arrival of the capture clock; a hold constraint takes the
+early data path and the late capture clock. Both models carry the same
+setup and hold constraints. The clock-to-output tables of the late model
+hold the latest arrival and slew at the port for each load of the table,
+and those of the early model the earliest, counted from the clock edge at
+the clock port. The block's 5% derates are inside every arc, so the chip
+should not derate the model's arcs again. The chip's clock uncertainty is
+not inside them.
+
+Each model carries the block's insertion as clock tree arcs on its five
+clock pins and inside its port arcs, so the chip must time the block with
+its clocks propagated. With ideal clocks the port slacks of the read-back
+were wrong by up to 300 ps. Every data port's arcs relate to the clock of
+the registers behind it: ``lane_dataN`` to ``lane_clkN``, ``mute``,
+``dac_*`` and ``stat_*`` to ``core_clk``, the scan ports to their chain's
+clock, and ``scan_en`` in ``func`` to all five. The models are written
+without the port driver, so an input arc starts from the edge at the pin and
+the chip's own driver and wire come on top. The reset ports have setup arcs
+to the clocks of their synchronizers, as ``write_timing_model`` gives them,
+in both models; the chip should time them as asynchronous, because the
+block meets their 850 ps bound inside.
+
+Each pair was read back in OpenSTA as the chip reads it, the late model
+with ``-max`` and the early one with ``-min``, in a wrapper with the block's
+port constraints, and its port slacks were compared with the flat block's
+at every port (``scripts/timing_model_check.tcl``, from ``make views``).
+The check fails where the models show more slack than the flat block by
+more than 2 ps, in setup or hold, and where a port that carries data in the
+mode is untimed in the flat block. On the layout of release 1.0, rebuilt
+(run r3-rebuild), every pair passes: at each of the 804 port checks in
+``func`` and 852 in ``shift``, at SS, TT and FF, the models' slack is the
+flat block's within 0.05 ps either way, so they carry no pessimism either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
 
    * - Ports
      - Setup SS
@@ -424,33 +470,43 @@ negative figure means less slack at every port of the group.
      - Hold SS
      - Hold FF
    * - ``dac_*``, ``stat_*``
-     - -5.8 ps
-     - +0.7 ps
-     - +54.5 ps
-     - +31.3 ps
-   * - ``lane_dataN``
-     - +13.3 ps
-     - +7.7 ps
-     - +12.3 ps
-     - +7.3 ps
-   * - ``mute``
-     - +16.8 ps
-     - +10.3 ps
-     - +17.0 ps
-     - +10.5 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``lane_dataN``, ``mute``
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
    * - Scan ports, ``shift``
-     - +20.6 ps
-     - +12.3 ps
-     - +51.6 ps
-     - +25.4 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
 
-The outputs are pessimistic for setup by up to 9.5 ps at SS. The differences
-come from the Liberty format. An arc holds one delay, taken from the late
-analysis, so a hold check at the chip sees the late clock to output. The
-setup and hold arcs of the inputs take the capture clock's insertion from the
-other side of the 5% derate. The chip must allow these figures as margin,
-above all the hold margin on ``dac_code``, ``dac_frame`` and ``stat_*``, or
-time those paths against the flat netlist and SPEF.
+The figures are the models' slack less the flat block's, at the worst port
+of each group. The same check fails on the single models of release 1.0,
+read as both the late and the early model, at 603 of 804 port checks in
+``func`` and, with the old shift timing, 621 of 826 in ``shift``: they showed up to 54.5 ps more hold
+slack at SS and 31.3 ps at FF on ``dac_code``, ``dac_frame``, ``stat_*``
+and, in ``shift``, ``scan_out``, up to 20.7 ps more setup and hold slack on ``mute`` and the
+scan inputs, and up to 13.3 ps on ``lane_dataN``.
+
+In ``shift`` the flat block is timed with the case on the scan flops' SE
+pins rather than on ``scan_en`` (flow/shift_case.tcl): OpenSTA passes no
+edge through a clock gate whose SE pin is held at 1, and the registers
+behind the gates hold the ends of scan chains 1 to 7. The shift models of
+release 1.0 had no arcs on ``scan_in[1]`` to ``scan_in[6]`` and
+``scan_out[1]`` to ``scan_out[7]`` for that reason; these have them.
+
+The comparison is made as the block's SDC sets the ports: 10 fF on each
+output, and an input edge with no driver. The clock-to-output tables are
+exact at their seven loads and interpolate between them. The setup and hold
+constraints are single values, so they do not follow the transition of the
+chip's own input edge, which changes the delay of the first cell behind
+each input pin; the chip's timer counts its driver and wire up to the pin,
+but not that change inside the block.
 
 Reports
 -------

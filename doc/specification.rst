@@ -926,10 +926,20 @@ share. The chip's grid above M9 adds its own drop. We design for about 2%,
 because routing, hold buffers and ECO cells add current after the grid is
 judged.
 
-Each rail carries about 145 mA at full workload. The 24 macros take 103 mA
-(4.3 mA each, drawn from their M4 supply bars over 8.4 by 33.6 um), and the
-standard cells 42 mA (29 mW in s1-signoff), spread over the core at about
-1.4 mA per 1,000 um2. So the macros set the grid. From M5 up, every
+Sign-off judges the drop at the power of the workload's full-load window
+(67,290 to 69,737 ns of the bench's workload run, 2,600 core cycles), not
+over the whole run, most of which loads tables and locks lanes. In
+s4-signoff (on the rebuilt layout r3-rebuild) that power is 188.2 mW at TT: 44.3 mW in the standard cells,
+71.9 mW of the macros' own Liberty power, and the 3 mW a macro of the
+specification, which sign-off adds on top of each macro's own, 72 mW. So the
+drop counts about 6.0 mW in each macro, twice the 3 mW assumed here. Each
+rail carries about 270 mA at full load. The 24 macros take 206 mA (8.6 mA
+each, drawn from their M4 supply bars over 8.4 by 33.6 um), and the
+standard cells 63 mA, spread over the core at about 2.1 mA per 1,000 um2.
+So the macros set the grid. (An earlier figure of 29 mW for the standard
+cells, from s1-signoff, was the average over the whole workload run, and the
+power over the whole run on the released layout is 101.4 mW in all,
+m1-make-signoff.) From M5 up, every
 connection joins two adjacent layers, because a stack from M5 to M8 would
 need M6 and M7 pads as large as the M8 strap, and M6 and M7 allow at most
 0.544 um. The rails reach M5 through V2 to V4 stacks, whose stock pads are
@@ -984,12 +994,23 @@ six M6 straps of each net that cross it, runs at most 2.7 um along M6 to one
 of the M7 straps over it (the 5.4 um M7 pitch puts at least one of each net
 over every 8.4 um macro), then at most 5.4 um up M7 to an M8 strap and at
 most 5.4 um along M8 to an M9 strap. At 0.38 to 0.46 ohm a square and 6 to
-12 ohm a cut, this path drops about 5 mV for a lone macro, 0.7%. The two
+12 ohm a cut, this path drops about 5 mV for a lone macro at 3 mW, 0.7%,
+and about 10 mV, 1.4%, at the 6 mW that sign-off counts. The two
 M7 straps in each 5.4 um take about 18 of its 84 M7 tracks with their
 spacing, 21% of M7, where routing used 1.4% in r1-route. The M8 and M9 straps cover 30% of
 their layers, which carry no signals. Run pg1-grid-m7 measured 0.77% on VDD
 and 1.33% on VSS with sign-off's drop check, on the routed cells and power of
-r1-route.
+r1-route, averaged over the whole workload run.
+
+At the full-load window's power, sign-off's drop check on the released
+layout (s4-signoff on r3-rebuild) reads 0.95% (6.7 mV) on VDD and 1.40% (9.8 mV) on
+VSS, the worst point at a slot register
+(u_slot_21, at 67.6, 89.6 um). That leaves 1.1 points (7.7 mV) of the 2.5%
+limit, and 0.6 points below the 2% design figure. The drop counts the
+block's own grid only, fed at its M9 pins with ideal supplies, with every
+macro at about 6 mW and the standard cells at their full-load activity
+recorded on the final netlist without cell delays, so glitch power is not in
+it. The limit stands as written; the chip grid's drop comes on top.
 
 Clock tree and standby power
 ----------------------------
