@@ -207,14 +207,14 @@ the windows that the draws covered comes from the window GDS files in each
 run's drc folder (``scripts/drc_windows.py``, which places each file on the
 die's grid of windows by the extents of its layers, counts only finished
 draws whose check passed, and fails on a file that holds the whole die).
-Nine draws ran on this layout: the default draw of s4-signoff and the
-seeds 11 to 14, 41 to 44 (``signoff run signoff/gayal_dpc.toml --only drc --seed N
+17 draws ran on this layout: the default draw of s4-signoff and the
+seeds 1 to 4, 11 to 14, 41 to 48 (``signoff run signoff/gayal_dpc.toml --only drc --seed N
 --out build/signoff/drc_seed_N``). Each found 0 markers in the judged rules,
 with 58,021 to 62,277 markers in the rule classes that stock blocks
-break too. Together they covered 235 of the 345 windows; runs/drc_windows.tsv
+break too. Together they covered 268 of the 345 windows; runs/drc_windows.tsv
 lists the windows of each draw (written by ``scripts/drc_windows.py --list``,
-from which the union carries on). The new windows a draw fell from 49 to
-8, faster than independent draws of a fifth would give (about 299
-windows after 9), so the draws overlap more than chance. 110 windows have not
+from which the union carries on). The new windows a draw fell from 40 to
+2, faster than independent draws of a fifth would give (about 337
+windows after 17), so the draws overlap more than chance. 77 windows have not
 been checked; further draws, up to 40 in all, were not run before the
 session's end.
