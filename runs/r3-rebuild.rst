@@ -207,14 +207,27 @@ the windows that the draws covered comes from the window GDS files in each
 run's drc folder (``scripts/drc_windows.py``, which places each file on the
 die's grid of windows by the extents of its layers, counts only finished
 draws whose check passed, and fails on a file that holds the whole die).
-17 draws ran on this layout: the default draw of s4-signoff and the
-seeds 1 to 4, 11 to 14, 41 to 48 (``signoff run signoff/gayal_dpc.toml --only drc --seed N
---out build/signoff/drc_seed_N``). Each found 0 markers in the judged rules,
-with 58,021 to 62,277 markers in the rule classes that stock blocks
-break too. Together they covered 268 of the 345 windows; runs/drc_windows.tsv
-lists the windows of each draw (written by ``scripts/drc_windows.py --list``,
-from which the union carries on). The new windows a draw fell from 40 to
-2, faster than independent draws of a fifth would give (about 337
-windows after 17), so the draws overlap more than chance. 77 windows have not
-been checked; further draws, up to 40 in all, were not run before the
-session's end.
+40 draws ran on this layout: the default draw of s4-signoff and the seeds
+1 to 30 and 41 to 49 (``signoff run signoff/gayal_dpc.toml --only drc
+--seed N --out build/signoff/drc_seed_N``, at low priority beside other
+runs). Each found 0 markers in the judged rules, with 58,021 to 62,277
+markers in the rule classes that stock blocks break too. Together they
+covered 291 of the 345 windows; runs/drc_windows.tsv lists the windows of
+each draw (written by ``scripts/drc_windows.py --list``). Taken in the
+list's order, the new windows a draw fell from 40 at the second draw to 3 or
+fewer from the 19th on; independent draws of a fifth of the windows would
+have covered about 345 after 40, so the draws favour some windows. The 54
+windows that no draw checked lie mostly on the die's top and bottom
+rows of windows (y below 20 um and above 110 um) and in the window columns
+7, 12 and 17 (x from 70 to 80, 120 to 130 and 170 to 180 um; windows are
+10 um squares counted from the die's south-west corner); by column and row:
+
+    (0,0) (0,12) (0,13) (0,14) (1,1) (1,11) (1,14) (2,1) (2,11) (2,13)
+    (3,0) (3,1) (3,14) (4,1) (4,12) (4,14) (5,1) (5,13) (5,14) (6,0)
+    (6,13) (6,14) (7,1) (7,2) (7,6) (7,8) (7,10) (7,12) (7,13) (7,14)
+    (8,0) (8,14) (9,14) (10,0) (11,0) (12,4) (12,7) (12,8) (12,10) (12,12)
+    (17,0) (17,2) (17,3) (17,4) (17,7) (17,10) (17,11) (17,12) (18,0)
+    (19,14) (20,14) (21,13) (21,14) (22,3)
+
+With 40 draws run, further draws stopped; these windows stay unchecked by
+the deck, and the README lists them as open.

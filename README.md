@@ -74,7 +74,7 @@ simulation).
 | Gray pointer spread, SS / FF | 150 ps | 33.2 / 16.4 ps | Gray-bus report, m1-make-signoff |
 | Gray pointer source to first stage, SS / FF | 850 ps | 109.5 / 56.3 ps | Gray-bus report, m1-make-signoff |
 | Static IR drop, worst rail | 2.5% | 1.40% (9.8 mV) on VSS, 0.95% on VDD, at the full-load window's 188.2 mW, with about 6 mW in each macro (its own 3.0 mW and the 3 mW assumed) | s4-signoff |
-| DRC | no marker beyond a stock block's classes | 0 in 17 draws, which covered 268 of the 345 windows | s4-signoff and draws on r3-rebuild |
+| DRC | no marker beyond a stock block's classes | 0 in 40 draws, which covered 291 of the 345 windows | s4-signoff and draws on r3-rebuild |
 | Router violations, LVS, equivalence, crossings | pass | 0, pass, pass, pass | m1-make-signoff, s4-signoff |
 | Core utilization | 53% at the floorplan | 52.3% placed, 55.6% routed | p4-place-grid, m1-make-signoff, s4-signoff |
 | SLVT share of cells | 25% at most | 10.0% | `scripts/vt_share.tcl` on m1-make-signoff and s4-signoff |
@@ -139,9 +139,11 @@ Open, and listed rather than hidden (none of them is a sign-off miss):
 - The timing models' setup and hold constraints are single values, so they
   do not follow the transition of the chip's input edge at the pin
   ("GAYAL-DPC integration notes", section "Timing models").
-- The DRC deck checks 69 of 345 windows a draw. 17 draws on the rebuilt
-  layout (r3-rebuild) found 0 markers and covered 268 windows together
-  (runs/drc_windows.tsv); 77 windows are not yet checked.
+- The DRC deck checks 69 of 345 windows a draw. 40 draws on the rebuilt
+  layout (r3-rebuild) found 0 markers and covered 291 windows together
+  (runs/drc_windows.tsv); the other 54, most of them on the die's top and
+  bottom rows of windows, were checked by no draw, and the draws stopped at
+  40 (run record r3-rebuild, section "DRC draws").
 
 ## Building and testing
 
