@@ -227,6 +227,18 @@ better, with every lane clock met.
      - 9,495 um2
      - 66,062 placed, 57,833 logic
      - 55.6%
+   * - m2-make-signoff
+     - ``make signoff`` from an empty build folder for release 1.0.1, then the release run s5-release
+     - 2, 45163f6
+     - +20.6 ps
+     - 0
+     - met
+     - +9.5 ps at FF, both modes
+     - 0
+     - 0 router, 0 deck
+     - 9,495 um2
+     - 66,062 placed, 57,833 logic
+     - 55.6%
 
 Cell area counts the standard cells with the 6,254 tap and end cells, and the
 cell count leaves those out. Utilization is over the core with the 24 macros.
@@ -236,8 +248,8 @@ with ideal clocks, and is repaired only after the clock tree. From c1-cts-stock
 on, timing is with the built tree, hold is at FF, and the WNS of c1 and c2 is
 that of the register paths with placement parasitics. The figures of r1-route
 come from the sign-off run s1-signoff on its layout, those of e2-eco from
-s2-signoff, those of m1-make-signoff from its own sign-off run, and those
-of r3-rebuild from s4-signoff. The SLVT share was 6.6% up to p3 and 10.0% on e2-eco.
+s2-signoff, those of m1-make-signoff and m2-make-signoff from their own
+sign-off runs, and those of r3-rebuild from s4-signoff. The SLVT share was 6.6% up to p3 and 10.0% on e2-eco.
 
 The RTL of p2-place-taps2-half to r1-route is that of commit 43d75e4. From
 p4-place-grid on, the RTL is that of commit cb4cd51, which adds the lane
@@ -256,7 +268,10 @@ ECO round (e2-eco) and sign-off run (s2-signoff), and the rebuild of that
 layout by ``make signoff`` from an empty build folder with the release run
 (m1-make-signoff), and the rebuild of that layout on a new machine with the
 late and early timing models, the power windows, the critical paths and the
-DRC draws (r3-rebuild, with its sign-off run s4-signoff). routed_layout.png
+DRC draws (r3-rebuild, with its sign-off run s4-signoff), and the rebuild
+by ``make signoff`` from an empty build folder at the commit of release
+1.0.1, with its release run and critical paths (m2-make-signoff).
+routed_layout.png
 shows the GDS of m1-make-signoff.
 
 ``make image`` draws the placed design into placed_layout.png, here from

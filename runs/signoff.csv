@@ -17,4 +17,4 @@ gayal_dpc,power_mw,188.172
 gayal_dpc,setup_slack_ns,0.020584
 gayal_dpc,synth_cells,64627
 gayal_dpc,timed_endpoints,49669
-gayal_dpc,wire_length_um,384927
+gayal_dpc,wire_length_um,384928

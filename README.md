@@ -17,10 +17,15 @@ west edge, DAC port registers red on the east edge, and the slots of the four
 macro pairs in yellow, orange, violet and teal. runs/routed_layout.png shows
 its routed GDS.
 
-## Release 1.0.1 (open)
+## Release 1.0.1
 
-Release 1.0.1 keeps the layout of release 1.0 (the RTL, floorplan and
-layout do not change, and the abstract LEF is the same file) and adds:
+Release 1.0.1 is commit 45163f6, signed off by m2-make-signoff: `make
+signoff` from a fresh clone with an empty build folder gave SIGNOFF PASS at
+SS, TT and FF in both modes with nothing pending, every own check passed,
+every pair of timing models read back within 2 ps of the flat block, and the
+release run s5-release passed. It keeps the layout of release 1.0 (the RTL,
+floorplan and layout do not change, and the abstract LEF is the same file)
+and adds:
 
 - a late and an early timing model for each mode and corner, read with
   `read_liberty -max` and `-min`, that read back within 2 ps of the flat
@@ -29,71 +34,64 @@ layout do not change, and the abstract LEF is the same file) and adds:
 - power and IR drop judged over the workload's full-load window;
 - the standby ratio from sign-off's recorded activity, with the propagated
   estimate beside it;
-- the critical paths and the union of the DRC draws in the run record.
-
-All of it ran on the layout rebuilt from an empty build folder (r3-rebuild):
-the sign-off command gave SIGNOFF PASS with every own check passing
-(s4-signoff), and the views and their read-back passed at commit f430ccb.
-Not yet run: `make signoff` from a fresh clone of one commit with an empty
-build folder. One started at 1a99882 was stopped after placement once that
-commit's shift models were found to lack 13 scan ports (fixed in f430ccb).
-Release 1.0.1 is marked when that run passes at a commit that holds all of
-the above.
+- the critical paths in the release run's record, and the union of 40 DRC
+  draws (291 of the 345 windows).
 
 Release 1.0 is commit a0c925f, signed off by m1-make-signoff and the
 release run s3-release.
 
 ## Targets and results
 
-The figures come from s4-signoff at commit 1a99882 on r3-rebuild, the
-layout of release 1.0 rebuilt from an empty build folder: the RTL frozen at
-commit cb4cd51, routed and repaired by the scripted ECO round. They equal
-those of m1-make-signoff (release 1.0, a fresh clone of a0c925f) to the
-digits shown, but for power, IR drop and the standby ratio, which are now
-judged over the bench's full-load and standby windows where m1-make-signoff
-took the whole workload run (101.4 mW, 0.85%, 9.8%). The record check found
-all 21 recorded figures within 2% of runs/signoff.csv. Runs are recorded in [runs/](runs/README.rst). Figures
+The figures come from m2-make-signoff, `make signoff` from a fresh clone of
+commit 45163f6 (release 1.0.1): the RTL frozen at commit cb4cd51, routed
+and repaired by the scripted ECO round. They equal those of s4-signoff on
+r3-rebuild, and those of m1-make-signoff (release 1.0) to the digits shown
+but for power, IR drop and the standby ratio, which are now judged over the
+bench's full-load and standby windows where m1-make-signoff took the whole
+workload run (101.4 mW, 0.85%, 9.8%). The record check found all 21
+recorded figures within 2% of runs/signoff.csv, which m2-make-signoff's
+layout has written since. Runs are recorded in [runs/](runs/README.rst). Figures
 marked *estimate* rest on the table macro's typical-only timing view (paths
 through the macros, and the standby ratio, whose activity comes from the same
 simulation).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, symbols per core cycle | 24 | 24 | m1-make-signoff, s4-signoff (bench workload) |
-| Latency, buffer read to DAC port | 10 cycles at most | 9 cycles at all 48 locks of the bench runs | `scripts/latency.py`, m1 and s4 |
-| Cells | about 50,000, at most 100,000 | 64,627 cells in the synthesized netlist (`synth_cells`), 57,833 of them with buffers and ties left out (`logic_cells`, the figure that the limit judges); 66,062 placed in the final layout, clock tree and repair buffers included, fill, decap and taps left out (`placed_cells`) | s4-signoff |
-| Die area | 31,250 um2 at most | 31,054 um2 (221.18 x 140.40 um) | m1-make-signoff, s4-signoff |
-| Setup, routed and extracted, func, SS / TT / FF | met | +20.6 / +120.2 / +168.4 ps (*estimate* through the macros) | m1-make-signoff, s4-signoff |
-| Hold, func and shift, SS / TT / FF | met | +30.7 / +17.3 / +9.5 ps | m1-make-signoff, s4-signoff |
-| Setup in shift, SS | met | +434.1 ps | m1-make-signoff, s4-signoff |
-| Slew, capacitance, fanout, both modes, every corner | Liberty limits, 320 ps slew | no violation | m1-make-signoff, s4-signoff |
-| core_clk insertion and skew, SS, every sink with the macro clock pins | 350 ps, 80 ps | 325.1 ps, 68.8 ps | `scripts/clock_tree_report.tcl` on m1-make-signoff and s4-signoff |
-| core_clk insertion and skew, FF | 350 ps, 80 ps | 222.2 ps, 62.9 ps | `scripts/clock_tree_report.tcl` on m1-make-signoff and s4-signoff |
-| Lane clock insertion and skew, SS and FF | 350 ps, 80 ps | 126.1 ps, 19.8 ps at most | `scripts/clock_tree_report.tcl` on m1-make-signoff and s4-signoff |
-| Port register skew (sign-off clock check) | 47.06 ps | 43.0 ps | m1-make-signoff, s4-signoff |
-| Gray pointer spread, SS / FF | 150 ps | 33.2 / 16.4 ps | Gray-bus report, m1-make-signoff |
-| Gray pointer source to first stage, SS / FF | 850 ps | 109.5 / 56.3 ps | Gray-bus report, m1-make-signoff |
-| Static IR drop, worst rail | 2.5% | 1.40% (9.8 mV) on VSS, 0.95% on VDD, at the full-load window's 188.2 mW, with about 6 mW in each macro (its own 3.0 mW and the 3 mW assumed) | s4-signoff |
-| DRC | no marker beyond a stock block's classes | 0 in 40 draws, which covered 291 of the 345 windows | s4-signoff and draws on r3-rebuild |
-| Router violations, LVS, equivalence, crossings | pass | 0, pass, pass, pass | m1-make-signoff, s4-signoff |
-| Core utilization | 53% at the floorplan | 52.3% placed, 55.6% routed | p4-place-grid, m1-make-signoff, s4-signoff |
-| SLVT share of cells | 25% at most | 10.0% | `scripts/vt_share.tcl` on m1-make-signoff and s4-signoff |
-| Standby power, muted against full workload, standard cells | 15% at most | 11.0% at TT (4.88 of 44.27 mW, sign-off's recorded activity); the propagated estimate gives 9.8% (5.41 of 55.01 mW) (*estimate*) | standby-power report, s4-signoff |
-| Total power at full workload, TT | none | 188.2 mW over the full-load window: 44.3 mW in the standard cells, 71.9 mW of the macros' own view and 72 mW assumed on top of it | s4-signoff |
-| Scan shift through all 12 chains | every bit | 64 of 64 bits on every chain | `scripts/scan_shift_sim.py` on m1-make-signoff and s4-signoff |
-| No control output unknown after reset | pass | pass | `scripts/fourstate_sim.sh`, m1 and s4 |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 | m1-make-signoff, s4-signoff |
-| Mutants caught, control logic | 14 of 20 | 20 of 20 | m1-make-signoff, s4-signoff |
-| Line and branch coverage | 90% | 100% of lines and branches | m1-make-signoff, s4-signoff |
+| Throughput, symbols per core cycle | 24 | 24 | m1-make-signoff, m2-make-signoff (bench workload) |
+| Latency, buffer read to DAC port | 10 cycles at most | 9 cycles at all 48 locks of the bench runs | `scripts/latency.py`, m1 and m2 |
+| Cells | about 50,000, at most 100,000 | 64,627 cells in the synthesized netlist (`synth_cells`), 57,833 of them with buffers and ties left out (`logic_cells`, the figure that the limit judges); 66,062 placed in the final layout, clock tree and repair buffers included, fill, decap and taps left out (`placed_cells`) | m2-make-signoff |
+| Die area | 31,250 um2 at most | 31,054 um2 (221.18 x 140.40 um) | m1-make-signoff, m2-make-signoff |
+| Setup, routed and extracted, func, SS / TT / FF | met | +20.6 / +120.2 / +168.4 ps (*estimate* through the macros) | m1-make-signoff, m2-make-signoff |
+| Hold, func and shift, SS / TT / FF | met | +30.7 / +17.3 / +9.5 ps | m1-make-signoff, m2-make-signoff |
+| Setup in shift, SS | met | +434.1 ps | m1-make-signoff, m2-make-signoff |
+| Slew, capacitance, fanout, both modes, every corner | Liberty limits, 320 ps slew | no violation | m1-make-signoff, m2-make-signoff |
+| core_clk insertion and skew, SS, every sink with the macro clock pins | 350 ps, 80 ps | 325.1 ps, 68.8 ps | `scripts/clock_tree_report.tcl` on m1-make-signoff and m2-make-signoff |
+| core_clk insertion and skew, FF | 350 ps, 80 ps | 222.2 ps, 62.9 ps | `scripts/clock_tree_report.tcl` on m1-make-signoff and m2-make-signoff |
+| Lane clock insertion and skew, SS and FF | 350 ps, 80 ps | 126.1 ps, 19.8 ps at most | `scripts/clock_tree_report.tcl` on m1-make-signoff and m2-make-signoff |
+| Port register skew (sign-off clock check) | 47.06 ps | 43.0 ps | m1-make-signoff, m2-make-signoff |
+| Gray pointer spread, SS / FF | 150 ps | 33.2 / 16.4 ps | Gray-bus report, m1-make-signoff and m2-make-signoff |
+| Gray pointer source to first stage, SS / FF | 850 ps | 109.5 / 56.3 ps | Gray-bus report, m1-make-signoff and m2-make-signoff |
+| Static IR drop, worst rail | 2.5% | 1.40% (9.8 mV) on VSS, 0.95% on VDD, at the full-load window's 188.2 mW, with about 6 mW in each macro (its own 3.0 mW and the 3 mW assumed) | m2-make-signoff |
+| DRC | no marker beyond a stock block's classes | 0 in 40 draws, which covered 291 of the 345 windows | m2-make-signoff, and 40 draws on r3-rebuild |
+| Router violations, LVS, equivalence, crossings | pass | 0, pass, pass, pass | m1-make-signoff, m2-make-signoff |
+| Core utilization | 53% at the floorplan | 52.3% placed, 55.6% routed | p4-place-grid, m1-make-signoff, m2-make-signoff |
+| SLVT share of cells | 25% at most | 10.0% | `scripts/vt_share.tcl` on m1-make-signoff and m2-make-signoff |
+| Standby power, muted against full workload, standard cells | 15% at most | 11.0% at TT (4.88 of 44.27 mW, sign-off's recorded activity); the propagated estimate gives 9.8% (5.41 of 55.01 mW) (*estimate*) | standby-power report, m2-make-signoff |
+| Total power at full workload, TT | none | 188.2 mW over the full-load window: 44.3 mW in the standard cells, 71.9 mW of the macros' own view and 72 mW assumed on top of it | m2-make-signoff |
+| Scan shift through all 12 chains | every bit | 64 of 64 bits on every chain | `scripts/scan_shift_sim.py` on m1-make-signoff and m2-make-signoff |
+| No control output unknown after reset | pass | pass | `scripts/fourstate_sim.sh`, m1 and m2 |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 | m1-make-signoff, m2-make-signoff |
+| Mutants caught, control logic | 14 of 20 | 20 of 20 | m1-make-signoff, m2-make-signoff |
+| Line and branch coverage | 90% | 100% of lines and branches | m1-make-signoff, m2-make-signoff |
 
 ## Status
 
-Released as 1.0 (commit a0c925f): `make signoff` from an empty build folder
-gave SIGNOFF PASS at SS, TT and FF in both modes with nothing pending, the
-release run passed, and the project's own checks passed on the same layout
-(m1-make-signoff). Release 1.0.1 is open (section "Release 1.0.1"): its
-changes pass on the rebuilt layout (r3-rebuild, s4-signoff), and the
-fresh-clone `make signoff` at its final commit has not been run yet.
+Released as 1.0.1 (commit 45163f6): `make signoff` from a fresh clone with
+an empty build folder gave SIGNOFF PASS at SS, TT and FF in both modes with
+nothing pending, the release run passed, and the project's own checks passed
+on the same layout (m2-make-signoff). Release 1.0 is commit a0c925f
+(m1-make-signoff). The commits after 45163f6 hold run records, reports and
+runs/signoff.csv from m2-make-signoff.
 
 The RTL is frozen at commit cb4cd51, which passes the lane side's applied
 reset to the core through a synchronizer of its own (review row R18). Any
@@ -119,12 +117,15 @@ Closed:
   late and an early model for each mode and corner and read back within
   2 ps of the flat block at every port, in setup and hold; the single
   models of release 1.0 fail that check (up to 54.5 ps of hold optimism).
-  The committed LEF and models are those of r3-rebuild at commit f430ccb.
+  The committed LEF and models are those of r3-rebuild at commit f430ccb,
+  and m2-make-signoff wrote the same files.
 - Power and IR drop over the workload's full-load window (188.2 mW,
-  1.40%), and the standby ratio from sign-off's recorded activity (11.0%),
-  in s4-signoff.
-- `make signoff` from an empty build folder (3 h 12 min on 8 threads) and
-  the release run, both at commit a0c925f (m1-make-signoff).
+  1.40%), and the standby ratio from sign-off's recorded activity (11.0%).
+- `make signoff` from an empty build folder and the release run, at commit
+  a0c925f for release 1.0 (m1-make-signoff, 3 h 12 min on 8 threads) and at
+  commit 45163f6 for release 1.0.1 (m2-make-signoff, 4 h 1 min on 8 threads
+  with DRC draws beside it), the second with the critical paths in its
+  record.
 
 Open, and listed rather than hidden (none of them is a sign-off miss):
 
@@ -134,8 +135,6 @@ Open, and listed rather than hidden (none of them is a sign-off miss):
 - Review row R17 stays a deviation (a lane left outside the lock window
   after repeated attempts has no fault bit), and so does R21 (a lane whose
   clock stops inside its reset is held, not flagged missing).
-- Release 1.0.1 waits for `make signoff` from a fresh clone at one commit
-  with an empty build folder (about 3 h 15 min).
 - The timing models' setup and hold constraints are single values, so they
   do not follow the transition of the chip's input edge at the pin
   ("GAYAL-DPC integration notes", section "Timing models").
