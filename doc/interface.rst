@@ -441,10 +441,18 @@ after the slip can reach the port before lock falls. Nothing in a lane word
 shows a slip earlier.
 
 A lock attempt in which not all four lanes show a marker within 24 cycles of
-the first is dropped without a fault, and the search starts again at the next
-marker. A lane that shows no marker for 288 core cycles of search (a frame
-plus the skew) sets its fault bit, at the edge given in section "Status
-outputs".
+the first is dropped, and the search starts again at the next marker. The
+window opened by a marker that became visible at edge ``t`` takes the lanes
+whose markers became visible up to ``t + 23`` and closes at ``t + 25``. A
+closed window blames the lanes on its smaller side: the one lane found, the
+one lane not found, or all four when two were found. It blames nobody if the
+core holds any lane, by its resets or its 32 cycles, in the cycle that ends
+at ``t + 25``. For a reset first sampled at edge ``a`` the hold covers the
+cycles from the one that ends at ``a + 2``, as for the lock fault. The
+fourth blame of a lane since the block was last locked or in core reset sets
+its fault bit. A lane that shows no marker for 288 core cycles of search (a
+frame plus the skew) sets its fault bit too, whether or not it is held in
+reset. Both edges are given in section "Status outputs".
 
 The host must keep the four lanes within 4 words of each other whenever the
 block locks, after power-up, after a reset or after any loss of lock, and
@@ -452,7 +460,8 @@ each lane within one word of its position at that lock while it lasts. The
 8-word buffers cover exactly this. With more than 4 words between the lanes
 at a lock nothing is promised, and the block may lock and run, lock and then
 drop with an overflow, or stay unlocked. From 6.25 words on the window turns
-away every attempt, so the block stays unlocked with no lane fault. Note that
+away every attempt, so the block stays unlocked and the lanes outside the
+window are flagged by the rejected-window count. Note that
 4 words of skew at one lock followed by a word of wander each way leaves the
 lanes 6 words apart at the next lock, which is outside this rule ("GAYAL-DPC
 specification", section "Lock").
@@ -491,7 +500,9 @@ aperture may be sampled at that edge or the next.
      - Stops the writes of lane ``N`` and clears its write pointer. The
        lane's reset is also synchronized on ``core_clk``, so the core sees it
        even when ``lane_clkN`` has stopped. If locked, the core drops lock,
-       mutes and sets ``stat_lane_fault[N]``. The lane side's applied reset
+       mutes and sets ``stat_lane_fault[N]``. If searching, the bit is set
+       when the reset costs the lane its marker for 288 cycles of search
+       (section "Status outputs"). The lane side's applied reset
        (its synchronizer's output) is synchronized on ``core_clk`` as well.
        The core ignores the lane's pointer while either reset lasts in the
        core and for 32 core cycles after the later of the two ends, and also
@@ -525,10 +536,19 @@ The words presented to the lane while its side is in reset are lost.
 
 A lane clock that stops inside the lane's reset leaves the applied reset
 high, because the lane synchronizer needs clock edges to release it. The
-core then holds the lane until its clock runs again, and does not flag it as
-missing in that time. A lane clock that never starts after power-up leaves
-the synchronizer in its power-up state, so such a lane may be held or
-flagged missing. Both cases break the rule for ``lane_rst_nN``.
+core then holds the lane until its clock runs again. A lane clock that never
+starts after power-up leaves the synchronizer in its power-up state, so the
+lane may be held or not. Both cases break the rule for ``lane_rst_nN``, and
+in both the lane is flagged missing at the edge given in section "Status
+outputs", whatever the power-up state, because the missing-lane count runs
+through the lane's resets.
+
+A lane held low on ``lane_rst_nN`` with its clock running is flagged in the
+same way once the search has run 288 cycles without its marker. Its write
+pointer stands at zero, which the core cannot tell from a lane whose clock
+has stopped, and the block cannot lock while the lane is held. A host that
+keeps a lane in reset through a search should expect the bit, and clear it
+with a CLEAR packet after the relock.
 
 A stopped lane clock, with or without its reset, looks like an underflow to
 the core (section "Lock"), and the first word that was never written never
@@ -554,13 +574,24 @@ CLEAR packet or a core reset.
      - Set at
    * - ``stat_lane_fault[N]``
      - ``L + 1`` for a fault of lane ``N`` that drops lock at ``L`` (section
-       "Lock"). For a lane that shows no marker, ``k + 289``, where ``k`` is
-       the last edge that ended a cycle in which the block was locked or in
-       core reset, the lane was held in reset (by its port or its applied
-       reset) or in its 32 cycles, or the search
-       saw a marker word of the lane. The bit is set again every 288 cycles
-       while no marker shows.
+       "Lock").
+
+       For a lane that shows no marker, ``k + 289``, where ``k`` is the last
+       edge that ended a cycle in which the block was locked or in core
+       reset, or the search saw a marker word of the lane. The lane's own
+       resets and its 32 cycles of hold do not count. The bit is set again
+       every 288 cycles while no marker shows.
+
+       For a lane blamed by a rejected window (section "Lock"), which
+       blames nobody while the core holds a lane, for the fourth time since the last edge that ended a cycle in which the block
+       was locked or in core reset, ``t + 26``, where ``t`` is the edge at
+       which the marker that opened that window became visible. The count
+       then starts again, so every fourth blame sets the bit.
    * - ``stat_crc_err``
      - Edge ``G(e) + 3`` for a frame that ends at word ``e``.
    * - ``stat_parity_err``
      - Edge ``G(s) + 9`` for a word ``s`` shown at edge ``G(s) + 8``.
+
+Release 1.0.1 sets ``stat_lane_fault[N]`` only for a lock fault and for a
+missing marker, and its missing-lane count stays at zero while the lane is
+held by either reset or its 32 cycles. A rejected window blames nobody there.

@@ -662,14 +662,48 @@ window leaves margin over that and turns away most skews that the buffer
 cannot hold. Up to 5.5 words of skew always pass it, and more than 6.25 words
 never do. Above 4 words nothing is promised, and the block may lock and run,
 lock and then drop with an overflow, or stay unlocked. Beyond 6.25 words the
-window closes in every frame, so the block stays unlocked with no lane
-fault.
+window closes in every frame, so the block stays unlocked and the lanes that
+lie outside the window are flagged, as described below.
 
-A failed attempt sets no fault, and the search goes on with the next marker.
-A lane is flagged missing only when it has shown no marker for 288 cycles of
-search, one frame of 256 cycles plus 32 cycles of margin. A healthy lane
-shows a marker every 256 cycles, so a search that starts between the lanes'
-markers costs at most one frame and blames nobody.
+A window opened by a marker that became visible at edge ``t`` closes at
+``t + 25`` if some lane has not been found by then. A lane counts as found
+when its marker became visible at ``t + 23`` or earlier and the core has not
+held the lane since. A marker that becomes visible at ``t + 24`` is seen too
+late for this window and too early for the next, so it opens nothing. The
+search goes on with the next marker.
+
+Two counts run per lane while the block searches, and each sets the lane's
+fault bit. Both are cleared while the block is locked or in core reset.
+
+* Missing marker. A lane is flagged when it has shown no marker for 288
+  cycles of search, one frame of 256 cycles plus 32 cycles of margin. A
+  healthy lane shows a marker every 256 cycles, so a search that starts
+  between the lanes' markers costs at most one frame and blames nobody. The
+  lane's own resets and its 32 cycles of hold do not stop this count. A lane
+  whose clock stops inside its reset keeps its applied reset high, and a lane
+  whose clock never starts keeps whatever its synchronizer held at power-up,
+  so only a count that runs through both resets flags these lanes in every
+  case. As a result a lane held in reset by its own port, with its clock
+  running, is flagged too. Its pointer stands still exactly as a stopped
+  lane's does, and the block cannot lock without it.
+* Rejected windows. A window that closes blames the lanes on its smaller
+  side. With one lane found it blames that lane, and with three found it
+  blames the fourth. With two found it cannot tell which pair is out of
+  place and blames all four. A window that closes while the core holds any
+  lane blames nobody, because the held lane explains it and the missing
+  count covers that lane. The fourth blame of a lane sets its bit, and the
+  count then starts again from zero.
+
+Both rules set the bit again while the cause lasts, every 288 cycles or at
+every fourth blame. With legal skew and no lane held, the four markers of a
+frame always fall into one window. A window can then close only in the frame
+in which the search starts or a held lane becomes eligible again, so a
+relock after a core reset or a lane reset blames a lane at most twice and
+never sets the bit of a lane that was not held. A lane reset during a search
+can set the reset lane's own bit, when the reset costs the lane its marker
+for 288 cycles of search, as a lane reset while locked does at once. Release
+1.0.1 has neither rule. Its count paused while the lane was held, and a
+rejected window blamed nobody.
 
 While locked, each read of lane ``N``'s word ``j`` at edge ``r`` is watched:
 
@@ -706,9 +740,14 @@ at an age of at least ``6 + 24 + 3 = 33`` cycles (section "Depth budget"),
 past their overwrite at 32, so the overflow check drops lock again at once.
 The block stays unlocked, or relocks and drops again with lane 3 flagged,
 until the host brings the lanes back within 4 words. No 8-word buffer could
-hold this case, so we take it as a deviation from the looser reading. A
-fault bit for a lane that stays outside the window after repeated rejected
-attempts would tell the host why, and it is not built.
+hold this case, so we take it as a deviation from the looser reading. The
+rejected-window count tells the host which lane is out of place. Each window
+opened by lane 3 closes with lanes 1 to 3 found and blames lane 0. If lane
+0's marker shows 25 cycles after lane 3's, it opens a window of its own, which
+closes with lane 0 alone found and blames lane 0 again, so lane 0 is flagged
+in the second frame of the search. At 24 cycles lane 0's marker opens
+nothing and the bit rises in the fourth frame. At 23 cycles the block locks,
+and the overflow check flags lane 3.
 
 Depth budget
 ~~~~~~~~~~~~

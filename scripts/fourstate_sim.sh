@@ -2,11 +2,13 @@
 # Four-state reset check of the RTL in Icarus
 set -uo pipefail
 
-# An argument names another project root, such as a modified copy of the RTL
+# An argument names another project root, such as a modified copy of the RTL.
+# DESIGN names the design description within it, as for the patched release.
 here=$(cd "$(dirname "$0")/.." && pwd)
 root=$(cd "${1:-$here}" 2>/dev/null && pwd) || { echo "FOURSTATE FAIL: no project at ${1:-}"; exit 1; }
 work=${CHECK_WORK:-${TMPDIR:-/tmp}/gayal_dpc_checks}/fourstate
 harness=$here/tests/cases/fourstate_tb.sv
+design=${DESIGN:-design.json}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 fail() {
@@ -17,7 +19,7 @@ fail() {
 for tool in iverilog vvp python3 timeout; do
     command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
-for file in "$root/design.json" "$root/models/fakeregfile_128x64.sv" "$harness" "$cells"; do
+for file in "$root/$design" "$root/models/fakeregfile_128x64.sv" "$harness" "$cells"; do
     [ -f "$file" ] || fail "missing $file"
 done
 
@@ -25,8 +27,8 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # sources
-files=$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || fail "design.json has no file list"
+files=$(cd "$root" && python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || fail "$design has no file list"
 sources=()
 while read -r file; do
     [ -f "$root/$file" ] || fail "missing $root/$file"

@@ -78,11 +78,12 @@ def main():
     parser.add_argument("--limit", type=int, default=LIMIT_CYCLES, help="largest latency in core cycles")
     parser.add_argument("--runs", nargs="+", default=RELOCK_RUNS, help="testbench runs, each with two locks or more")
     parser.add_argument("--work", type=Path, default=ROOT / "build/latency")
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design description, from the root")
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
     work = args.work.resolve()
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     period_ns = design["clocks"][0]["period_ns"]
 
     binary = build_bench(design, work)

@@ -566,6 +566,7 @@ def main():
     parser.add_argument("--sdc", type=Path, help="its constraints (default: constraints/func.sdc)")
     parser.add_argument("--spef", type=Path, help="extracted parasitics (default: estimated from placement)")
     parser.add_argument("--work", type=Path, default=ROOT / "build/standby_power")
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design description, from the root")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest standby share in percent")
     parser.add_argument("--standby-window", type=int, nargs=2, metavar=("FROM_NS", "TO_NS"),
                         help="another window of the standby run instead of its figures")
@@ -591,7 +592,7 @@ def main():
     args.work.mkdir(parents=True, exist_ok=True)
     work = args.work.resolve()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     period_ns = design["clocks"][0]["period_ns"]
 
     binary = build_bench(design, work)
