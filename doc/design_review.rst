@@ -7,12 +7,16 @@ shown with a failing case were kept. Rows R1 to R9 come from that review.
 Rows R10 to R13 come from a second set of cases raised later against the
 changed plan. Rows R14 to R20 come from a review of the plan as changed for
 two taps, the carry-save datapath and the exact lock, reset and
-configuration edges. Rows from R21 come from a review of the plan as
-changed for the lane side's applied reset and the power grid. The fix column
-says what the design does now, as defined in "GAYAL-DPC interface" and
-"GAYAL-DPC specification", and says so where a row needed no change or its
-fix is not built. Every bench run named here passes on the full RTL at
-``TAPS`` = 2.
+configuration edges. Rows R21 to R25 come from a review of the plan as
+changed for the lane side's applied reset and the power grid. Rows from R26
+come from a review of release 1.1's lane-fault rule, which works each case
+through a short simulation of the patched RTL outside the bench. The fix
+column says what the design does now, as defined in "GAYAL-DPC interface"
+and "GAYAL-DPC specification", and says so where a row needed no change or
+its fix is not built. Rows R16, R17 and R21 describe release 1.1, whose RTL
+and bench are the released ones with the patches in eco/ applied. Every
+bench run named here passes on the full RTL at ``TAPS`` = 2, the rows from
+R26 and the new outcomes of R16, R17 and R21 on the patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +216,13 @@ fix is not built. Every bench run named here passes on the full RTL at
        above 4 words and allowed the block to lock and run.
      - The interface now uses the specification's rule. Above 4 words the
        block may lock and run, lock and drop with an overflow, or stay
-       unlocked. From 6.25 words it stays unlocked with no lane fault.
-     - ``+test=skew``: 5.5 words of skew each way must lock, and 6.5 words
-       each way must stay unlocked with no fault bit for three frames.
+       unlocked. From 6.25 words it stays unlocked. In release 1.0.1 no
+       lane fault rises there. In release 1.1 the rejected-window count
+       flags the lanes outside the window (R17).
+     - ``+test=skew``: 5.5 words of skew each way must lock. 6.5 words each
+       way must stay unlocked for three frames, with no fault bit in
+       release 1.0.1 and, in release 1.1, the blamed lane's bit at
+       ``t + 26`` of its fourth blame and no other bit.
    * - R17
      - Minor
      - 4 words of static skew, then lane 3 wanders a word early and lane 0 a
@@ -222,12 +230,22 @@ fix is not built. Every bench run named here passes on the full RTL at
        window turns the attempts away, and one that passes reads lane 3 at
        33 cycles or more against the overwrite at 32. No 8-word buffer holds
        this case.
-     - None, a deviation. The specification reads the requirement as at most
-       4 words of skew at every lock and one word of wander after it, which
-       the buffer covers exactly, and the interface makes it the host's
-       rule. A fault bit for a lane left outside the window after repeated
-       rejected attempts is not built (open).
-     - None yet.
+     - Fixed in release 1.1. The specification still reads the
+       requirement as at most 4 words of skew at every lock and one word of
+       wander after it, which the buffer covers exactly, and the interface
+       makes it the host's rule. A window that closes without all four
+       lanes blames the lanes on its smaller side, and the fourth blame of
+       a lane sets its bit at ``t + 26``. Here every window opened by lane
+       3 blames lane 0, and so does lane 0's own window when its marker
+       shows 25 cycles after lane 3's.
+     - ``+test=lane_fault``: the case above with the markers 24 and 25
+       cycles apart must stay unlocked and set ``stat_lane_fault[0]``
+       alone, in the fourth and the second frame, at ``t + 26``. Two lanes
+       without markers must set their own bits by the missing count and
+       the other two by the two-two windows. A small routine in the bench
+       computes the fourth blame from the marker edges alone, as a check
+       on the bench's own model of the search. Release 1.0.1 stays
+       unlocked with no bit.
    * - R18
      - Minor
      - A lane side that takes its reset late from a write count of 15 moves
@@ -306,20 +324,21 @@ fix is not built. Every bench run named here passes on the full RTL at
        stays stopped and the bit does not rise. A lane whose clock does not
        start after power-up is flagged or not depending on the power-up
        state of that synchronizer.
-     - None, a deviation. Only a lane clock stopped inside the reset,
-       which breaks the host's rule, causes it, and the host knows that it
-       stopped the clock. The interface now says that such a lane is held
-       until its clock runs and is not flagged missing, and that a lane
-       whose clock never starts may be held or flagged. Keeping the
-       missing-lane count running under the applied reset alone is not
-       built.
-     - A short simulation of the RTL outside the bench. The case above
-       gives no bit in 1,500 edges, while the same case without the lane
-       reset sets it at edge 761. With ``lane_clk3`` stopped from
-       power-up, eight random power-up states set the bit in two. With the
-       applied reset taken out of the hold, the bit rises at edge 780 and in all eight
-       states. ``+test=lane_stop`` restarts every stopped clock within 288
-       cycles, so the bench cannot see this.
+     - Fixed in release 1.1. The missing-lane count runs through the
+       lane's port reset, its applied reset and its 32 cycles, so a lane
+       that shows no marker is flagged at ``k + 289`` whichever reset holds
+       it. A lane held low on its own port with its clock running is
+       flagged the same way, because the core cannot tell it from a
+       stopped one.
+     - ``+test=lane_fault``: the case above must set
+       ``stat_lane_fault[3]`` at ``k + 289``. A lane clock stopped from
+       power-up, through a core reset, must set the lane's bit at its exact
+       edge in the run's own power-up state and in eight more lane-side
+       states that the run sets up by clocking the lane with random reset
+       levels and then stopping it. Gate simulation repeats the run from
+       three random starts and from all ones on both netlists. Release
+       1.0.1 gave no bit in 1,500 edges for the case above, and flagged
+       two of eight random power-up states.
    * - R22
      - Minor
      - A lane reset that keeps the host's rule. Lanes locked with no skew,
@@ -392,6 +411,77 @@ fix is not built. Every bench run named here passes on the full RTL at
      - Full-length strap shapes counted per net and layer in the floorplan
        database built with the current ``flow/pdn.tcl`` (480 V7 and 240 V8
        via arrays on VDD, which agrees with 40 x 12 and 12 x 20).
+   * - R26
+     - Serious
+     - Release 1.1 as first planned. Locked with no skew, lanes 0 to 2 are
+       held in reset for about 1,300 cycles with their clocks running.
+       Every window finds lane 3 alone and blames it, so
+       ``stat_lane_fault[3]`` rises at edge 1308 although lane 3 never
+       missed a marker. With lanes 2 and 3 held, every window blames all
+       four. A bring-up that releases lanes 2 and 3 1.1 us after the core
+       ends with all four bits set at the first lock.
+     - A window that closes while the core holds any lane blames nobody.
+       The held lanes are flagged by the missing-lane count.
+     - ``+test=lane_fault``: lane 2 held in reset while lane 3 shows no
+       marker must set bits 2 and 3 only, by the missing count, with lanes
+       0 and 1 never blamed. The bench predicts every blame of every
+       search in all twelve runs and accepts no other bit. The review's
+       simulation: the three cases flag only the held lanes.
+   * - R27
+     - Minor
+     - A core reset, then ``lane_rst_n1`` low across three lane edges
+       (the interface's minimum) so that lane 1's next marker is never
+       written. ``stat_lane_fault[1]`` rises at edge 711, ``k + 289``
+       after the core reset, and shows after the relock. The specification
+       claimed that a relock after a core reset or a single lane's reset
+       sets no bit.
+     - No RTL change. The missing-lane count must run through the port
+       reset to flag a lane whose clock stopped inside it, and the core
+       cannot tell that lane from this one. The specification now claims
+       only that no bit of a lane that was not held is set, and the
+       interface's row for ``lane_rst_nN`` says that a reset during a
+       search sets the lane's bit when it costs the lane its marker for
+       288 cycles of search.
+     - ``+test=skew``: relane holds every lane stopped and in reset long
+       enough to lose a marker, and lanes 2 and 3 must be set by the
+       missing count at their exact edge. ``+test=lane_fault``: each lane
+       reset alone in mid-traffic, with a CLEAR in frame 0 of the relock,
+       must leave every bit clear. The review's simulation: the bit at 711
+       for resets 20 to 10 cycles before the marker, none from 8 cycles.
+   * - R28
+     - Minor
+     - The interface said that a lane held "when the window closes" counts
+       as not found. A lane whose reset is first sampled at ``t + 23`` is
+       held from ``t + 24``, yet the window closing at ``t + 25`` still
+       counts it as found, one edge off the text.
+     - With R26 a window blames nobody if the core holds any lane in the
+       cycle that ends at ``t + 25``, which for a reset first sampled at
+       ``a`` starts with the cycle that ends at ``a + 2``, as for the lock
+       fault. The interface gives these edges.
+     - The review's simulation with the reset first sampled at ``t + 22``
+       and ``t + 23``: no blame in either.
+   * - R29
+     - Minor
+     - R16's 6.5 words of skew, in release 1.1, stay unlocked with
+       ``stat_lane_fault[3]`` set at edge 566 in the second frame, while
+       rows R16, R17 and R21 still gave release 1.0.1's outcomes.
+     - Rows R16, R17 and R21 now give both releases' outcomes.
+     - ``+test=skew`` in release 1.1, as in R16.
+
+Cases of the lane-fault review that showed no fault, each run in the
+review's simulation of the patched RTL: relocks after a core reset for five
+skew patterns within 4 words and 83 release points each, relocks after a
+misplaced marker on every lane with a word of wander, each lane reset alone
+in mid-traffic for 3, 5, 30 and 70 lane edges at every cycle of the frame, a
+core reset during each count, a CLEAR packet in the cycle in which a bit is
+set (it stays set), the mute pin toggled and a MUTE packet during both
+counts, the R17 case with the lanes 23, 24 and 25 cycles apart, the R21
+case, a lane clock stopped from eight random power-up states, a lane held
+for 600 lane edges, the four lanes reset one after another, and all four
+held together. Not checked: path delays, a late lane reset whose stale word
+at the read pointer is a marker (the missing count would take it as seen),
+and a found lane dropped between the window's close and lock, which needs
+more than 4 words of skew.
 
 Surviving mutant
 ----------------
@@ -407,3 +497,15 @@ open passes ``+test=standby`` and ``+test=mute``. The standby power figure
 would rise by about one channel's clock power, which stays under the 15%
 limit, so the standby check does not catch it either. The mutant stays a
 listed survivor (29 of 30 over all modules, 20 of 20 in the control logic).
+
+The patched copy of release 1.1 keeps the same survivor and no other (29 of
+30 over all modules, 20 of 20 in the control logic, lines and branches at
+100%). The drawn mutants may miss the changed logic, so seven faults are
+planted in it by hand (tests/cases/faults/), and sign-off's fault check of
+release 1.1 must see the bench fail on each: the missing count paused while
+either reset holds the lane, the same paused also through the 32 cycles as
+in release 1.0.1, a two-two window that
+blames nobody, the found and the missing side swapped, the blame count kept
+through a lock, the bit set at the third blame, and blames made while a lane
+is held. A blame count that never wraps cannot be seen at the ports, because
+the bit is sticky and both ways of clearing it clear the count too.
