@@ -76,3 +76,4 @@ clean-flow:
 include flow/eco.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/lane_fault.mk

@@ -124,3 +124,11 @@ critical-paths: $(LAYOUT)
 	$(call session,$(CRITICAL_ENV) MODE=func CORNER=FF DELAY=min $(VIEW_TOOL) scripts/critical_paths.tcl,$(CRITICAL_DIR)/func_FF_min.txt,CRITICAL_PATHS)
 	$(call session,$(CRITICAL_ENV) MODE=shift CORNER=FF DELAY=min $(VIEW_TOOL) scripts/critical_paths.tcl,$(CRITICAL_DIR)/shift_FF_min.txt,CRITICAL_PATHS)
 	grep -h "slack\|^==" $(CRITICAL_DIR)/*_m??.txt
+
+# views of release 1.1, from the lane-fault ECO's layout
+LANE_FAULT_VIEWS = $(CURDIR)/build/views_lane_fault
+
+.PHONY: lane-fault-views
+
+lane-fault-views: lane-fault-eco
+	$(MAKE) --no-print-directory views FINAL=$(LANE_FAULT_RESULTS) VIEWS=$(LANE_FAULT_VIEWS)

@@ -69,6 +69,14 @@ step latency expect_line "LATENCY PASS" python3 scripts/latency.py --work "$PWD/
 step signoff_function signoff run signoff/gayal_dpc.toml --only lock,design,bench,mutants,coverage \
     --out build/signoff/function
 
+# the same on release 1.1, the patched copy of the RTL and bench
+lane_fault_function() {
+    make --no-print-directory lane-fault-sources &&
+        signoff run signoff/gayal_dpc_lane_fault.toml --only design,bench,mutants,coverage \
+            --out build/signoff/lane_fault_function
+}
+step lane_fault_function lane_fault_function
+
 # flow through global placement with its checks, early sign-off and floorplan check
 if wait "$flow_pid"; then
     passed=$((passed + 1))

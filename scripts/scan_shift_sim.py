@@ -32,7 +32,7 @@ def run(command, log, seconds, **options):
 
 
 def stitched_lengths(log):
-    """Chain lengths as the stitching step reported them."""
+    """Chain lengths as the stitching step or an ECO round reported them, the last report of each chain counting."""
     lengths = {}
     for line in Path(log).read_text().splitlines():
         match = re.match(r"\s*Scan chain\s+(\d+):\s+\S+\s+(\d+) flops", line)
@@ -87,8 +87,11 @@ def trace_chains(netlist):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", nargs="?", help="netlist (.v) or database (.odb); default: the flow's latest")
-    parser.add_argument("--stitch-log", default=str(STITCH_LOG), help="log of the stitching step")
+    logs = parser.add_mutually_exclusive_group()
+    logs.add_argument("--stitch-log", default=str(STITCH_LOG), help="log of the stitching step")
+    logs.add_argument("--eco-log", help="log of an ECO round that reports the chains again, read in place of the stitching step's")
     arguments = parser.parse_args()
+    chain_log = Path(arguments.eco_log or arguments.stitch_log)
 
     work = Path(os.environ.get("CHECK_WORK", os.path.join(os.environ.get("TMPDIR", "/tmp"), "gayal_dpc_checks"))) / "scan_shift"
     shutil.rmtree(work, ignore_errors=True)
@@ -100,7 +103,7 @@ def main():
     for tool in ("openroad", "iverilog", "vvp"):
         if not shutil.which(tool):
             fail(f"{tool} is not on PATH")
-    for path in (harness, macro_model, Path(arguments.stitch_log)):
+    for path in (harness, macro_model, chain_log):
         if not path.is_file():
             fail(f"missing {path}")
 
@@ -126,7 +129,7 @@ def main():
     print(f"netlist {netlist} from {design}")
 
     # expected chains
-    lengths = stitched_lengths(arguments.stitch_log)
+    lengths = stitched_lengths(chain_log)
     traced, scan_flops = trace_chains(netlist)
     problems = []
     for chain in range(CHAINS):
