@@ -44,6 +44,8 @@ STANDBY_OUT = $(CURDIR)/build/signoff/standby
 CHECK_LOGS = $(CURDIR)/build/signoff/checks
 DESIGN_JSON = design.json
 SCAN_OPTIONS =
+# --record, to write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS =
 
 signoff-lane-fault: SIGNOFF_CONFIG = signoff/gayal_dpc_lane_fault.toml
 signoff-lane-fault: FINAL = $(LANE_FAULT_RESULTS)
@@ -73,7 +75,7 @@ signoff-base signoff-lane-fault:
 		log=$(CHECK_LOGS)/$${check%%|*}.log; \
 		sh -c "$${check#*|}" > $$log 2>&1; echo $$? > $$log.status; \
 	done ) & checks=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="$$failed sign-off,"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off,"; \
 	echo "== standby power window"; \
 	signoff run $(SIGNOFF_CONFIG) --only power $(STANDBY_WINDOW) --out $(STANDBY_OUT) \
 		|| failed="$$failed standby power window,"; \

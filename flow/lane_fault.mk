@@ -66,7 +66,7 @@ $(LANE_FAULT_RESULTS)/6_1_fill.odb: $(LANE_FAULT_CHANGE)
 	test -f $@
 
 $(LANE_FAULT_RESULTS)/6_final.gds: $(LANE_FAULT_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(LANE_FAULT_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(LANE_FAULT_RESULTS)/6_1_fill.sdc
 	$(LANE_FAULT_ORFS) SKIP_REPORT_METRICS=1 do-6_report do-gds
 
 # Shift of every chain on the ECO layout, with the lengths that the ECO reports

@@ -28,6 +28,14 @@ if {[current $placed_odb $change_file] && [current $routed_odb $placed_odb]} {
     set start_odb $::env(ECO_BASE)/6_final.odb
 }
 utl::report "Lane-fault ECO from stage $stage, on $start_odb"
+set stage_start [clock seconds]
+
+proc stage_done {name} {
+    global figures stage_start
+    dict set figures seconds_$name [expr {[clock seconds] - $stage_start}]
+    utl::report "Stage $name took [dict get $figures seconds_$name] s"
+    set stage_start [clock seconds]
+}
 
 read_db $start_odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -929,6 +937,7 @@ if {$stage eq "edit"} {
 
     global_route -end_incremental
     write_db $placed_odb
+    stage_done edit
     save_figures
     set stage route
 }
@@ -938,14 +947,12 @@ if {$stage eq "route"} {
     # their neighbours, which are counted against the wires at the start.
     # The access points stored in the database (-no_pin_access) would save
     # the pin access, but the router stops on the new cells, which have none.
-    set started [clock seconds]
     set report $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
     detailed_route -output_drc $report -or_seed 1 -verbose 1
     check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
     if {![design_is_routed]} {
         utl::error FLW 899 "Nets left unrouted after the ECO"
     }
-    dict set figures route_seconds [expr {[clock seconds] - $started}]
 
     source $wires_file
     set moved {}
@@ -960,6 +967,7 @@ if {$stage eq "route"} {
     dict set figures neighbours $moved
     utl::report "Routing: [llength [dict get $figures rerouted]] touched nets routed, [llength $moved] more moved by the router"
     write_db $routed_odb
+    stage_done route
     save_figures
     set stage fill
 }
@@ -968,10 +976,12 @@ if {$stage eq "route"} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Timing on extracted parasitics. The database is written first, because
-# extraction drops the router's patches.
+# extraction drops the router's patches, and it takes its final name once
+# the summary is out, so that make sees a failed run.
+set filled_odb $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $filled_odb.part
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/6_1_fill.spef
@@ -980,6 +990,7 @@ foreach corner [sta::scenes] {
 }
 report_slack after
 report_check_types -max_slew -max_capacitance -violators
+stage_done fill
 
 # Summary
 set added [dict get $figures added]
@@ -999,8 +1010,12 @@ utl::report [format "  worst setup slack  %6.1f ps before, %6.1f ps after (slow)
     [dict get $figures setup_before] [dict get $figures setup_after]]
 utl::report [format "  worst hold slack   %6.1f ps before, %6.1f ps after (fast)" \
     [dict get $figures hold_before] [dict get $figures hold_after]]
+utl::report "  stage times        [join [lmap name {edit route fill} {
+    expr {[dict exists $figures seconds_$name] ? "$name [dict get $figures seconds_$name] s" : "$name -"}
+}] {, }]"
 utl::report "Removed cells: [join [dict get $figures removed_cells] { }]"
 if {[dict exists $added flops]} {
     utl::report "Added flops: [join [dict get $added flops] { }]"
 }
 utl::report "Neighbours moved by the router: [join [lmap name [dict get $figures neighbours] {plain_name $name}] { }]"
+file rename -force $filled_odb.part $filled_odb

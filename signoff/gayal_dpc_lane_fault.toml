@@ -76,8 +76,50 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [frozen]
 start = "build/flow/results/asap7/gayal_dpc/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+# The 117 cells of the old cones of the 40 changed registers, which feed
+# nothing else and leave with them, and the 8 new flops of the blame counts,
+# which join the clock tree at the leaf of their neighbours.
+except = [
+    "_063420_", "_063421_", "_063422_", "_063423_", "_063424_", "_063425_",
+    "_063426_", "_063427_", "_063428_", "_063429_", "_063430_", "_063431_",
+    "_063432_", "_063433_", "_063434_", "_063435_", "_063436_", "_063437_",
+    "_063438_", "_063439_", "_063440_", "_063486_", "_063487_", "_063488_",
+    "_063489_", "_063490_", "_063491_", "_063494_", "_063495_", "_063496_",
+    "_063497_", "_063498_", "_063499_", "_063500_", "_063501_", "_063502_",
+    "_063503_", "_063504_", "_063505_", "_063506_", "_063507_", "_063508_",
+    "_063509_", "_063510_", "_063511_", "_063512_", "_063513_", "_063597_",
+    "_063598_", "_063599_", "_063600_", "_063601_", "_063602_", "_063603_",
+    "_063604_", "_063605_", "_063606_", "_063607_", "_063608_", "_063609_",
+    "_063610_", "_063611_", "_063612_", "_063613_", "_063614_", "_063615_",
+    "_063616_", "_063694_", "_063695_", "_063696_", "_063697_", "_063698_",
+    "_063699_", "_063700_", "_063701_", "_063702_", "_063703_", "_063704_",
+    "_063705_", "_063706_", "_063707_", "_063708_", "_063709_", "_063710_",
+    "_063711_", "_063712_", "_063792_", "_063793_", "_063794_", "_063795_",
+    "_063796_", "_063797_", "_063798_", "_063799_", "_063800_", "_063801_",
+    "_063802_", "_063803_", "_063804_", "_063805_", "_063806_", "_063807_",
+    "_063808_", "_063809_", "_063810_", "_063811_", "_101594_", "_101595_",
+    "_101596_", "_102571_", "_102572_", "_102780_", "_102781_", "_102833_",
+    "_102834_", "_103054_", "_103055_",
+    "u_lane_align.g_lane*.rejected_count*",
+]
 reason = "a functional ECO replaces the logic cones of the changed registers and adds their new flops"
+
+# Size of the ECO, from the netlist comparison (make lane-fault-compare): the
+# old cones hold 117 cells that feed nothing else, the new cones of the 48
+# changed and new registers 485 logic cells and 8 flops, to which repair may
+# add up to 25 buffers. The 674 nets that those cells touch are rerouted, and
+# the detailed router may move up to a third as many neighbouring nets.
+[[goal]]
+figure = "cells_removed"
+max = 117
+
+[[goal]]
+figure = "cells_added"
+max = 518
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
 
 # hand-off views kept in the repository, rebuilt by make lane-fault-views
 [[rebuilt]]
