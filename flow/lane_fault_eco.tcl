@@ -274,10 +274,12 @@ proc clear_fill {block places} {
             }
         }
     }
+    set names {}
     foreach inst [dict keys $removed] {
+        lappend names [$inst getName]
         odb::dbInst_destroy $inst
     }
-    return [dict size $removed]
+    return $names
 }
 
 # Legalisation of the given cells with every other cell locked
@@ -693,7 +695,9 @@ if {$stage eq "edit"} {
             [data_source [[$nearest findITerm D] getNet]] eq $previous} {
             set hop [hop_start [[$nearest findITerm QN] getNet]]
             if {$hop eq ""} {
+                # The scan input then takes the flop's own output, so that no pin floats
                 dict set off_chain $name "[plain_name [$nearest getName]] ends no hop"
+                [$flop findITerm SI] connect [[$flop findITerm QN] getNet]
                 continue
             }
             [$flop findITerm SI] connect [[$nearest findITerm QN] getNet]
@@ -852,7 +856,7 @@ if {$stage eq "edit"} {
             lappend places [list $x $y [[$inst getMaster] getWidth]]
             dict set movable [$inst getName] 1
         }
-        incr fill_removed [clear_fill $block $places]
+        lappend fill_removed {*}[clear_fill $block $places]
         legalise $block $movable
     }
     check_placement -verbose
@@ -973,7 +977,19 @@ if {$stage eq "route"} {
 }
 
 # Fill and supplies
+set fill_before {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        dict set fill_before [$inst getName] 1
+    }
+}
 filler_placement $::env(FILL_CELLS)
+set fill_added {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller] && ![dict exists $fill_before [$inst getName]]} {
+        lappend fill_added [$inst getName]
+    }
+}
 global_connect
 check_placement -verbose
 
@@ -1002,7 +1018,8 @@ foreach kind {logic flops buffers} {
 utl::report [format "  nets rerouted      %4d (%d touched, %d neighbours moved by the router)" \
     [expr {[llength [dict get $figures rerouted]] + [llength [dict get $figures neighbours]]}] \
     [llength [dict get $figures rerouted]] [llength [dict get $figures neighbours]]]
-utl::report [format "  fill cells removed %4d before placement, all gaps filled again" [dict get $figures fill_removed]]
+utl::report [format "  fill cells         %4d removed around the new cells, %d placed in the gaps left" \
+    [llength [dict get $figures fill_removed]] [llength $fill_added]]
 foreach line [dict get $figures chains] {
     utl::report "  $line"
 }
@@ -1018,4 +1035,23 @@ if {[dict exists $added flops]} {
     utl::report "Added flops: [join [dict get $added flops] { }]"
 }
 utl::report "Neighbours moved by the router: [join [lmap name [dict get $figures neighbours] {plain_name $name}] { }]"
+# Names for the comparison with the start
+set file [open $::env(REPORTS_DIR)/lane_fault_eco_changes.txt w]
+foreach {title names} [list \
+        "removed cells" [concat [dict get $figures removed_cells] [dict get $figures removed_registers]] \
+        "removed fill" [dict get $figures fill_removed] \
+        "added flops" [expr {[dict exists $added flops] ? [dict get $added flops] : {}}] \
+        "added logic" [expr {[dict exists $added logic] ? [dict get $added logic] : {}}] \
+        "added buffers" [expr {[dict exists $added buffers] ? [dict get $added buffers] : {}}] \
+        "added fill" $fill_added \
+        "rerouted nets, touched" [lmap name [dict get $figures rerouted] {plain_name $name}] \
+        "rerouted nets, moved by the router" [lmap name [dict get $figures neighbours] {plain_name $name}]] {
+    puts $file "# $title: [llength $names]"
+    foreach name $names {
+        puts $file $name
+    }
+}
+close $file
+utl::report "Names of the changed cells and nets: $::env(REPORTS_DIR)/lane_fault_eco_changes.txt"
+
 file rename -force $filled_odb.part $filled_odb
