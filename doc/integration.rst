@@ -14,6 +14,34 @@ s2-signoff). Release 1.0 rebuilt that layout with ``make signoff`` from an
 empty build folder (run m1-make-signoff), and its clock tree, pointer,
 model read-back and sign-off figures came out the same.
 
+Release 1.1
+-----------
+
+Release 1.1 reports two lane faults that release 1.0.1 left silent, on the
+same ``stat_lane_fault[3:0]`` bits. A lane that shows no marker for 288
+cycles of search is flagged whatever holds it, so a lane whose clock stopped
+inside its reset, or never started, is now flagged in every case. A lane
+that rejected lock windows blame four times is flagged too, which names the
+lane that lies outside the window when the host lets the skew grow past the
+buffer (interface, sections "Lock" and "Status outputs"). No port, pin,
+clock, mode, throughput or latency changes, and the abstract LEF is the same
+file.
+
+Two host habits now show in the flags. A lane held in reset through a search
+is flagged after 288 cycles, and so is a lane released more than about a
+frame after the core. A host that brings its lanes up one by one should
+clear the flags with a CLEAR packet after the first lock, as it would after
+any lane fault.
+
+The change was made as an ECO on the signed-off 1.0.1 database, so the
+layout keeps every placed cell and the clock tree of release 1.0.1 and only
+the logic of the changed registers differs. The ECO (run l1-lane-fault-eco)
+removed the 117 cells of the old cones of the 40 changed registers, added
+the 485 logic cells of their new cones, the 8 flops of the blame counts and
+one hold buffer, and rerouted the 674 nets that these touch and 60
+neighbours. The new flops sit on scan chain 0, which grows from 855 to 863
+flops.
+
 Outline and pins
 ----------------
 

@@ -239,6 +239,18 @@ better, with every lane clock met.
      - 9,495 um2
      - 66,062 placed, 57,833 logic
      - 55.6%
+   * - l1-lane-fault-eco
+     - Release 1.1 as an ECO on the 1.0.1 layout: 117 cells removed, 494 added, 734 nets rerouted
+     - 2, 7586f54 with the ECO script of 2396286
+     - +20.5 ps
+     - 0
+     - met
+     - +9.6 ps at FF
+     - 0
+     - 0 router, 0 deck (default draw)
+     - 9,532 um2
+     - 66,439 placed (66,062 less 117 plus 494)
+     - 55.7%
 
 Cell area counts the standard cells with the 6,254 tap and end cells, and the
 cell count leaves those out. Utilization is over the core with the 24 macros.
@@ -249,7 +261,9 @@ on, timing is with the built tree, hold is at FF, and the WNS of c1 and c2 is
 that of the register paths with placement parasitics. The figures of r1-route
 come from the sign-off run s1-signoff on its layout, those of e2-eco from
 s2-signoff, those of m1-make-signoff and m2-make-signoff from their own
-sign-off runs, and those of r3-rebuild from s4-signoff. The SLVT share was 6.6% up to p3 and 10.0% on e2-eco.
+sign-off runs, those of r3-rebuild from s4-signoff, and those of l1-lane-fault-eco from
+the figures its sign-off run recorded in runs/signoff.csv (its verdict was
+not read; see its record). The SLVT share was 6.6% up to p3 and 10.0% on e2-eco.
 
 The RTL of p2-place-taps2-half to r1-route is that of commit 43d75e4. From
 p4-place-grid on, the RTL is that of commit cb4cd51, which adds the lane
@@ -271,6 +285,8 @@ late and early timing models, the power windows, the critical paths and the
 DRC draws (r3-rebuild, with its sign-off run s4-signoff), and the rebuild
 by ``make signoff`` from an empty build folder at the commit of release
 1.0.1, with its release run and critical paths (m2-make-signoff).
+The ECO of release 1.1 on that layout has its own record
+(l1-lane-fault-eco).
 routed_layout.png
 shows the GDS of m1-make-signoff.
 

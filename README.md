@@ -17,6 +17,21 @@ west edge, DAC port registers red on the east edge, and the slots of the four
 macro pairs in yellow, orange, violet and teal. runs/routed_layout.png shows
 its routed GDS.
 
+## Release 1.1, in progress
+
+Release 1.1 reports two lane faults that release 1.0.1 leaves silent, on the
+existing `stat_lane_fault[3:0]`: a lane that shows no marker for 288 cycles
+of search whatever reset holds it (review row R21), and a lane that rejected
+lock windows blame four times (R17). No port, pin, clock, mode, throughput
+or latency changes. rtl/ and tb/ stay as released in 1.0.1, so `make`
+rebuilds the 1.0.1 layout, and the change is kept as patches in eco/ that
+`make lane-fault-sources` applies to a copy under build/lane_fault/. It is
+made as an ECO on the signed-off 1.0.1 database (`make lane-fault-eco`, flow
+variant `lane_fault`) and signed off with its own configuration,
+signoff/gayal_dpc_lane_fault.toml. Release 1.1 is not marked yet: the ECO
+stage is built, and its sign-off, DRC draws and views are open (section
+"Status").
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 45163f6, signed off by m2-make-signoff: `make
@@ -91,7 +106,10 @@ an empty build folder gave SIGNOFF PASS at SS, TT and FF in both modes with
 nothing pending, the release run passed, and the project's own checks passed
 on the same layout (m2-make-signoff). Release 1.0 is commit a0c925f
 (m1-make-signoff). The commits after 45163f6 hold run records, reports and
-runs/signoff.csv from m2-make-signoff.
+runs/signoff.csv from m2-make-signoff, and the parts of release 1.1 listed
+below. `make test` (CI) passed on a clean clone of 2396286 with an empty
+HOME: 8 passed, 0 failed, in 19 min on a machine that was also running
+`make signoff`.
 
 The RTL is frozen at commit cb4cd51, which passes the lane side's applied
 reset to the core through a synchronizer of its own (review row R18). Any
@@ -127,14 +145,56 @@ Closed:
   with DRC draws beside it), the second with the critical paths in its
   record.
 
-Open, and listed rather than hidden (none of them is a sign-off miss):
+Release 1.1, closed so far:
+
+- The rule for both lane faults, at exact edges, in the specification
+  (section "Lock") and the interface (sections "Lock", "Resets" and "Status
+  outputs"), and the integration notes' section "Release 1.1".
+- A review of the changed plan with failing cases worked through a short
+  simulation of the patched RTL: rows R26 to R29, of which R26 (held lanes
+  made the rejected-window count blame healthy lanes) changed the RTL. R16,
+  R17 and R21 are fixed in release 1.1 and name their tests.
+- The RTL, reference model and bench patches (eco/). On the patched copy the
+  twelve bench runs pass with every missing-marker and rejected-window bit
+  judged at its exact edge, including the new run `+test=lane_fault` (R17,
+  R21, a lane clock stopped from power-up, eight lane-side states and the
+  negatives), mutants 29 of 30 and 20 of 20 with the same survivor, 100% of
+  lines and branches, and the seven faults planted in the changed logic are
+  each caught (sign-off's fault check, 7 of 7). The four-state reset and
+  latency checks pass on the patched copy (9 cycles at every lock).
+
+Release 1.1, open:
+
+- The ECO on the routed 1.0.1 database is scripted and built (run
+  l1-lane-fault-eco, commit 7586f54 with the script of 2396286): 117 cells
+  removed, 485 logic cells, 8 flops and 1 hold buffer added, 734 nets
+  rerouted by the ECO's count (850 by sign-off's), the 8 new flops on scan
+  chain 0 (855 to 863 flops), setup +20.46 ps at SS and hold +9.60 ps at FF
+  by the sign-off command. A rebuild from an empty folder gave the same
+  summary line for line.
+- Not signed off: the ECO configuration's full sign-off run passed every
+  check whose line was read while it ran, and wrote the figures now in
+  runs/signoff.csv, but its verdict, its frozen, lvs, faults and record
+  lines and the own checks on the ECO layout were lost with the machine that
+  ran it (run record l1-lane-fault-eco, section "Sign-off").
+- `make signoff` from a fresh clone of 2396286 (run m3-make-signoff) was
+  started and had not finished at this commit; it gives the verdicts of both
+  configurations, the own checks on the ECO layout and the before-and-after
+  table.
+- The further DRC draws over every window that holds an added cell or a
+  rerouted net, the six pairs of timing models of the ECO layout with their
+  read-back and a [[rebuilt]] entry for them, and the release mark.
+
+Open, and listed rather than hidden (none of them is a sign-off miss of
+release 1.0.1):
 
 - One mutant survives: a channel gate held open while muted. Nothing at the
   ports shows it, and the bench may only watch the ports ("GAYAL-DPC design
   review", section "Surviving mutant").
-- Review row R17 stays a deviation (a lane left outside the lock window
-  after repeated attempts has no fault bit), and so does R21 (a lane whose
-  clock stops inside its reset is held, not flagged missing).
+- In release 1.0.1, review row R17 stays a deviation (a lane left outside
+  the lock window after repeated attempts has no fault bit), and so does R21
+  (a lane whose clock stops inside its reset is held, not flagged missing).
+  Release 1.1 fixes both.
 - The timing models' setup and hold constraints are single values, so they
   do not follow the transition of the chip's input edge at the pin
   ("GAYAL-DPC integration notes", section "Timing models").
@@ -155,9 +215,10 @@ NumPy.
 
 `make test` runs the lane buffer depth budget, the model self-test, the
 timing model self-test on a small block, the four-state reset simulation, the latency check, the sign-off checks lock,
-design, bench, mutants and coverage, and the flow from an empty folder
-through global placement with its checks, followed by the early sign-off
-checks and the floorplan check. It ends with a line `N passed, N failed`.
+design, bench, mutants and coverage, the same sign-off checks on release
+1.1's patched copy, and the flow from an empty folder through global
+placement with its checks, followed by the early sign-off checks and the
+floorplan check. It ends with a line `N passed, N failed`.
 
 The flow stages are `make synth`, `floorplan` and `place`, then `make cts`,
 `route`, `final` (GDS) and `eco`, the scripted ECO round on the routed
@@ -178,6 +239,16 @@ paths of the final layout to build/views/critical, and `make image` and
 `scripts/drc_windows.py` counts the windows that several draws of the DRC
 deck checked together.
 
+Release 1.1 has its own stages: `make lane-fault-sources` (the patched
+copy), `lane-fault-synth` (its synthesis with the release's script),
+`lane-fault-compare` (the changed registers and their new cones, from a
+functional comparison with the released netlist), `lane-fault-eco` (the ECO
+on the 1.0.1 database, its report and GDS) and `lane-fault-views`. `make
+signoff` builds release 1.0.1 with its views, runs its sign-off beside the
+ECO stage and the ECO's views, and then runs the ECO's sign-off
+(signoff/gayal_dpc_lane_fault.toml) with the same own checks on the ECO's
+layout.
+
 ## Contents
 
 | Folder | What it holds |
@@ -185,6 +256,8 @@ deck checked together.
 | rtl/ | The RTL, one module per file |
 | models/ | Behavioural model of the table macro |
 | tb/ | Reference model, its self-test and the testbench |
+| eco/ | Release 1.1: patches to the RTL, reference model and testbench, and the patched copy's design description |
+| tests/cases/ | Inputs the project's checks use, with the faults planted in release 1.1's changed logic |
 | constraints/ | SDC by clock and interface for `func` and `shift` |
 | flow/ | ORFS configuration and hook scripts |
 | scripts/ | The project's own checks and reports |
