@@ -132,3 +132,13 @@ LANE_FAULT_VIEWS = $(CURDIR)/build/views_lane_fault
 
 lane-fault-views: lane-fault-eco
 	$(MAKE) --no-print-directory views FINAL=$(LANE_FAULT_RESULTS) VIEWS=$(LANE_FAULT_VIEWS)
+
+# The release's timing models are kept in views/lane_fault/. Its LEF is
+# views/gayal_dpc.lef, which the ECO keeps as it was.
+.PHONY: update-lane-fault-views
+
+update-lane-fault-views: lane-fault-views
+	cmp views/gayal_dpc.lef $(LANE_FAULT_VIEWS)/gayal_dpc.lef
+	mkdir -p views/lane_fault
+	rm -f views/lane_fault/gayal_dpc_*.lib
+	cp $(VIEW_LIBS:$(VIEWS)/%=$(LANE_FAULT_VIEWS)/%) views/lane_fault/
