@@ -121,10 +121,16 @@ max = 518
 figure = "nets_rerouted"
 max = 900
 
-# hand-off views kept in the repository, rebuilt by make lane-fault-views
+# hand-off views kept in the repository, rebuilt by make lane-fault-views:
+# the ECO keeps release 1.0.1's LEF, and release 1.1's timing models are kept
+# in views/lane_fault/ (make update-lane-fault-views)
 [[rebuilt]]
 committed = "views/gayal_dpc.lef"
 built = "build/views_lane_fault/gayal_dpc.lef"
+
+[[rebuilt]]
+committed = "views/lane_fault/gayal_dpc_*.lib"
+built = "build/views_lane_fault/gayal_dpc_*.lib"
 
 # planted faults in the changed logic, each caught by the bench
 [[fault]]
