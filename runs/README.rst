@@ -251,6 +251,18 @@ better, with every lane clock met.
      - 9,532 um2
      - 66,439 placed (66,062 less 117 plus 494)
      - 55.7%
+   * - m3-make-signoff
+     - ``make signoff`` from an empty build folder for release 1.1 (1.0.1 layout, ECO, both sign-offs), then the release run s6-release and DRC draws of the ECO layout
+     - 2, 0ad3ba7 (run), e206f14 (models, release run)
+     - +20.5 ps
+     - 0
+     - met
+     - +9.7 ps at FF, both modes
+     - 0
+     - 0 router, 0 deck in 9 draws
+     - 9,532 um2
+     - 66,439 placed, 57,740 logic
+     - 55.8%
 
 Cell area counts the standard cells with the 6,254 tap and end cells, and the
 cell count leaves those out. Utilization is over the core with the 24 macros.
@@ -260,10 +272,10 @@ with ideal clocks, and is repaired only after the clock tree. From c1-cts-stock
 on, timing is with the built tree, hold is at FF, and the WNS of c1 and c2 is
 that of the register paths with placement parasitics. The figures of r1-route
 come from the sign-off run s1-signoff on its layout, those of e2-eco from
-s2-signoff, those of m1-make-signoff and m2-make-signoff from their own
-sign-off runs, those of r3-rebuild from s4-signoff, and those of l1-lane-fault-eco from
-the figures its sign-off run recorded in runs/signoff.csv (its verdict was
-not read; see its record). The SLVT share was 6.6% up to p3 and 10.0% on e2-eco.
+s2-signoff, those of m1-make-signoff, m2-make-signoff and m3-make-signoff
+(its ECO layout) from their own sign-off runs, those of r3-rebuild from
+s4-signoff, and those of l1-lane-fault-eco from the figures its sign-off run
+recorded in runs/signoff.csv (its verdict was not read; see its record). The SLVT share was 6.6% up to p3 and 10.0% on e2-eco.
 
 The RTL of p2-place-taps2-half to r1-route is that of commit 43d75e4. From
 p4-place-grid on, the RTL is that of commit cb4cd51, which adds the lane
@@ -286,7 +298,12 @@ DRC draws (r3-rebuild, with its sign-off run s4-signoff), and the rebuild
 by ``make signoff`` from an empty build folder at the commit of release
 1.0.1, with its release run and critical paths (m2-make-signoff).
 The ECO of release 1.1 on that layout has its own record
-(l1-lane-fault-eco).
+(l1-lane-fault-eco), and so has the rebuild of release 1.1 by ``make
+signoff`` from an empty build folder, with its release run and the DRC draws
+over the ECO's changed windows (m3-make-signoff). runs/eco_drc_windows.tsv
+lists those windows (written by ``scripts/eco_drc_windows.py``) and
+runs/drc_windows_lane_fault.tsv the windows of each draw on the ECO layout
+(written by ``scripts/drc_windows.py --list``).
 routed_layout.png
 shows the GDS of m1-make-signoff.
 

@@ -120,9 +120,12 @@ those that the record wrote. The clock tree, IR drop and shift-mode figures
 of the ECO layout, and the table against m2-make-signoff for them, come from
 the clean-checkout run of ``make signoff`` that is still to finish.
 
-Not run yet
------------
+Since
+-----
 
 The full sign-off of release 1.1 with its own checks, the further DRC draws
-over the windows that hold an added cell or a rerouted net, the six pairs of
-timing models with their read-back, and ``make signoff`` from a fresh clone.
+over the windows that hold a change, the six pairs of timing models with
+their read-back and ``make signoff`` from a fresh clone were run later, on a
+new machine, in m3-make-signoff. Its ECO repeated this one's summary but for
+the router's neighbours (63 against 60), and its sign-off counted 853 nets
+rerouted against 850 here.
