@@ -35,12 +35,45 @@ any lane fault.
 
 The change was made as an ECO on the signed-off 1.0.1 database, so the
 layout keeps every placed cell and the clock tree of release 1.0.1 and only
-the logic of the changed registers differs. The ECO (run l1-lane-fault-eco)
-removed the 117 cells of the old cones of the 40 changed registers, added
-the 485 logic cells of their new cones, the 8 flops of the blame counts and
-one hold buffer, and rerouted the 674 nets that these touch and 60
-neighbours. The new flops sit on scan chain 0, which grows from 855 to 863
-flops.
+the logic of the changed registers differs; sign-off's frozen check found no
+change in ports, pins, pin order, outline, placement or clock tree beyond
+the listed cells (run m3-make-signoff). The ECO removed the 117 cells of the
+old cones of the 40 changed registers, added the 485 logic cells of their
+new cones, the 8 flops of the blame counts and one hold buffer, and rerouted
+the nets that these touch and their neighbours (853 nets whose wires differ
+from 1.0.1). The new flops sit on scan chain 0, which grows from 855 to 863
+flops; the scan ports, their order and the other eleven chains are as they
+were, so the chip's scan patterns must be generated again for chain 0.
+
+What the chip takes again for release 1.1 (run m3-make-signoff, built by
+``make lane-fault-views``):
+
+- The GDS, netlist and SPEF of the ECO layout.
+- The twelve timing models in views/lane_fault/, a late and an early model
+  for ``func`` and ``shift`` at SS, TT and FF. Each pair reads back within
+  2 ps of the flat ECO layout at every port (804 port slacks in ``func``,
+  852 in ``shift``, 0 more than 2.0 ps optimistic). Against the models of
+  release 1.0.1 they hold the same tables, and no value moves by more than
+  3.7 ps (the setup and hold constraints of ``lane_data2[23]`` on
+  ``lane_clk2`` at SS; 2.5 ps at TT and 2.3 ps at FF), from
+  ``scripts/compare_models.py``.
+- The SDC of both modes. Its clocks, budgets and exceptions are those of
+  release 1.0.1 line for line; only the reference pins differ, because each
+  port budget hangs on the register at its clock's mean insertion, which
+  the ECO layout picks again (another register of the same clock).
+
+The abstract LEF is release 1.0.1's file, byte for byte, and sign-off's
+rebuilt check holds the ECO's LEF to it.
+
+The block's figures for the chip move little (m3-make-signoff against
+m2-make-signoff): setup at SS +20.5 ps against +20.6 ps, hold at FF +9.7 ps
+against +9.5 ps, setup in shift at SS +427.9 ps against +434.1 ps, the same
+``core_clk`` insertion and skew (325.1 / 68.8 ps at SS, 222.2 / 62.9 ps at
+FF), the worst lane clock insertion 126.3 ps against 126.1 ps, power over
+the full-load window 188.2 mW and the static IR drop 1.40% on VSS and 0.95%
+on VDD, both as before, and the standby ratio 11.1% against 11.0%. The other
+sections give the figures of release 1.0.1's layout; where release 1.1
+differs, it is by these amounts.
 
 Outline and pins
 ----------------

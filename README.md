@@ -17,99 +17,96 @@ west edge, DAC port registers red on the east edge, and the slots of the four
 macro pairs in yellow, orange, violet and teal. runs/routed_layout.png shows
 its routed GDS.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 reports two lane faults that release 1.0.1 leaves silent, on the
-existing `stat_lane_fault[3:0]`: a lane that shows no marker for 288 cycles
-of search whatever reset holds it (review row R21), and a lane that rejected
-lock windows blame four times (R17). No port, pin, clock, mode, throughput
-or latency changes. rtl/ and tb/ stay as released in 1.0.1, so `make`
-rebuilds the 1.0.1 layout, and the change is kept as patches in eco/ that
-`make lane-fault-sources` applies to a copy under build/lane_fault/. It is
-made as an ECO on the signed-off 1.0.1 database (`make lane-fault-eco`, flow
-variant `lane_fault`) and signed off with its own configuration,
-signoff/gayal_dpc_lane_fault.toml. Release 1.1 is not marked yet: the ECO
-stage is built, and its sign-off, DRC draws and views are open (section
-"Status").
+Release 1.1 is commit e206f14, signed off by m3-make-signoff and the release
+run s6-release. It reports two lane faults that release 1.0.1 leaves silent,
+on the existing `stat_lane_fault[3:0]`: a lane that shows no marker for 288
+cycles of search whatever reset holds it (review row R21), and a lane that
+rejected lock windows blame four times (R17). No port, pin, clock, mode,
+throughput or latency changes, and the abstract LEF is the same file.
 
-## Release 1.0.1
+rtl/ and tb/ stay as released in 1.0.1, so `make` rebuilds the 1.0.1 layout,
+and the change is kept as patches in eco/ that `make lane-fault-sources`
+applies to a copy under build/lane_fault/. It is made as an ECO on the
+signed-off 1.0.1 database (`make lane-fault-eco`, flow variant `lane_fault`)
+and signed off with its own configuration, signoff/gayal_dpc_lane_fault.toml,
+whose frozen table holds ports, pins, pin order, outline, placement and clock
+tree to the 1.0.1 database. The ECO removes 117 cells and adds 494 (485 logic
+cells, 8 flops on scan chain 0 and a hold buffer); sign-off counts 853 nets
+rerouted.
 
-Release 1.0.1 is commit 45163f6, signed off by m2-make-signoff: `make
-signoff` from a fresh clone with an empty build folder gave SIGNOFF PASS at
-SS, TT and FF in both modes with nothing pending, every own check passed,
-every pair of timing models read back within 2 ps of the flat block, and the
-release run s5-release passed. It keeps the layout of release 1.0 (the RTL,
-floorplan and layout do not change, and the abstract LEF is the same file)
-and adds:
+`make signoff` from a fresh clone of 0ad3ba7 with an empty build folder
+(m3-make-signoff, 2 h 16 min on 8 threads) gave SIGNOFF PASS for both
+configurations: release 1.0.1 on the rebuilt base (29 passed) and release
+1.1 on the ECO layout at SS, TT and FF in both modes (31 passed, frozen,
+goals and faults included), and every own check passed on each layout.
+Commit e206f14 adds only the release's twelve timing models, which that run
+wrote, to views/lane_fault/ with a [[rebuilt]] entry (13 of 13 on that
+build), and the release run s6-release at e206f14 passed 32 checks with
+nothing open. The lock check passed in the working copy; the run's clone did
+not sit beside the locked files, so it had nothing to compare there.
 
-- a late and an early timing model for each mode and corner, read with
-  `read_liberty -max` and `-min`, that read back within 2 ps of the flat
-  block at every port, in setup and hold, with the shift models timing the
-  registers behind the clock gates;
-- power and IR drop judged over the workload's full-load window;
-- the standby ratio from sign-off's recorded activity, with the propagated
-  estimate beside it;
-- the critical paths in the release run's record, and the union of 40 DRC
-  draws (291 of the 345 windows).
-
-Release 1.0 is commit a0c925f, signed off by m1-make-signoff and the
-release run s3-release.
+Release 1.0.1 is commit 45163f6, signed off by m2-make-signoff and the
+release run s5-release: the late and early timing models, power and IR drop
+over the full-load window and the standby ratio from sign-off's activity, on
+the layout of release 1.0. Release 1.0 is commit a0c925f, signed off by
+m1-make-signoff and the release run s3-release.
 
 ## Targets and results
 
-The figures come from m2-make-signoff, `make signoff` from a fresh clone of
-commit 45163f6 (release 1.0.1): the RTL frozen at commit cb4cd51, routed
-and repaired by the scripted ECO round. They equal those of s4-signoff on
-r3-rebuild, and those of m1-make-signoff (release 1.0) to the digits shown
-but for power, IR drop and the standby ratio, which are now judged over the
-bench's full-load and standby windows where m1-make-signoff took the whole
-workload run (101.4 mW, 0.85%, 9.8%). The record check found all 21
-recorded figures within 2% of runs/signoff.csv, which m2-make-signoff's
-layout has written since. Runs are recorded in [runs/](runs/README.rst). Figures
+The figures are those of release 1.1, from m3-make-signoff on the ECO
+layout: sign-off's report of the configuration signoff/gayal_dpc_lane_fault.toml
+and the own checks on the same layout. Its run record gives the same
+figures for release 1.0.1 beside them (they equal those of m2-make-signoff
+to the digits shown). Runs are recorded in [runs/](runs/README.rst). Figures
 marked *estimate* rest on the table macro's typical-only timing view (paths
 through the macros, and the standby ratio, whose activity comes from the same
 simulation).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, symbols per core cycle | 24 | 24 | m1-make-signoff, m2-make-signoff (bench workload) |
-| Latency, buffer read to DAC port | 10 cycles at most | 9 cycles at all 48 locks of the bench runs | `scripts/latency.py`, m1 and m2 |
-| Cells | about 50,000, at most 100,000 | 64,627 cells in the synthesized netlist (`synth_cells`), 57,833 of them with buffers and ties left out (`logic_cells`, the figure that the limit judges); 66,062 placed in the final layout, clock tree and repair buffers included, fill, decap and taps left out (`placed_cells`) | m2-make-signoff |
-| Die area | 31,250 um2 at most | 31,054 um2 (221.18 x 140.40 um) | m1-make-signoff, m2-make-signoff |
-| Setup, routed and extracted, func, SS / TT / FF | met | +20.6 / +120.2 / +168.4 ps (*estimate* through the macros) | m1-make-signoff, m2-make-signoff |
-| Hold, func and shift, SS / TT / FF | met | +30.7 / +17.3 / +9.5 ps | m1-make-signoff, m2-make-signoff |
-| Setup in shift, SS | met | +434.1 ps | m1-make-signoff, m2-make-signoff |
-| Slew, capacitance, fanout, both modes, every corner | Liberty limits, 320 ps slew | no violation | m1-make-signoff, m2-make-signoff |
-| core_clk insertion and skew, SS, every sink with the macro clock pins | 350 ps, 80 ps | 325.1 ps, 68.8 ps | `scripts/clock_tree_report.tcl` on m1-make-signoff and m2-make-signoff |
-| core_clk insertion and skew, FF | 350 ps, 80 ps | 222.2 ps, 62.9 ps | `scripts/clock_tree_report.tcl` on m1-make-signoff and m2-make-signoff |
-| Lane clock insertion and skew, SS and FF | 350 ps, 80 ps | 126.1 ps, 19.8 ps at most | `scripts/clock_tree_report.tcl` on m1-make-signoff and m2-make-signoff |
-| Port register skew (sign-off clock check) | 47.06 ps | 43.0 ps | m1-make-signoff, m2-make-signoff |
-| Gray pointer spread, SS / FF | 150 ps | 33.2 / 16.4 ps | Gray-bus report, m1-make-signoff and m2-make-signoff |
-| Gray pointer source to first stage, SS / FF | 850 ps | 109.5 / 56.3 ps | Gray-bus report, m1-make-signoff and m2-make-signoff |
-| Static IR drop, worst rail | 2.5% | 1.40% (9.8 mV) on VSS, 0.95% on VDD, at the full-load window's 188.2 mW, with about 6 mW in each macro (its own 3.0 mW and the 3 mW assumed) | m2-make-signoff |
-| DRC | no marker beyond a stock block's classes | 0 in 40 draws, which covered 291 of the 345 windows | m2-make-signoff, and 40 draws on r3-rebuild |
-| Router violations, LVS, equivalence, crossings | pass | 0, pass, pass, pass | m1-make-signoff, m2-make-signoff |
-| Core utilization | 53% at the floorplan | 52.3% placed, 55.6% routed | p4-place-grid, m1-make-signoff, m2-make-signoff |
-| SLVT share of cells | 25% at most | 10.0% | `scripts/vt_share.tcl` on m1-make-signoff and m2-make-signoff |
-| Standby power, muted against full workload, standard cells | 15% at most | 11.0% at TT (4.88 of 44.27 mW, sign-off's recorded activity); the propagated estimate gives 9.8% (5.41 of 55.01 mW) (*estimate*) | standby-power report, m2-make-signoff |
-| Total power at full workload, TT | none | 188.2 mW over the full-load window: 44.3 mW in the standard cells, 71.9 mW of the macros' own view and 72 mW assumed on top of it | m2-make-signoff |
-| Scan shift through all 12 chains | every bit | 64 of 64 bits on every chain | `scripts/scan_shift_sim.py` on m1-make-signoff and m2-make-signoff |
-| No control output unknown after reset | pass | pass | `scripts/fourstate_sim.sh`, m1 and m2 |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 | m1-make-signoff, m2-make-signoff |
-| Mutants caught, control logic | 14 of 20 | 20 of 20 | m1-make-signoff, m2-make-signoff |
-| Line and branch coverage | 90% | 100% of lines and branches | m1-make-signoff, m2-make-signoff |
+| Throughput, symbols per core cycle | 24 | 24 | m3-make-signoff (bench workload) |
+| Latency, buffer read to DAC port | 10 cycles at most | 9 cycles at all 48 locks of the bench runs | `scripts/latency.py`, m3-make-signoff |
+| Cells | about 50,000, at most 100,000 | 64,579 cells in the synthesized netlist of the patched RTL (`synth_cells`), 57,740 of them with buffers and ties left out (`logic_cells`, the figure that the limit judges); 66,439 placed in the ECO layout, clock tree and repair buffers included, fill, decap and taps left out (`placed_cells`) | m3-make-signoff |
+| Die area | 31,250 um2 at most | 31,054 um2 (221.18 x 140.40 um) | m3-make-signoff |
+| Setup, routed and extracted, func, SS / TT / FF | met | +20.5 / +120.1 / +168.3 ps (*estimate* through the macros) | m3-make-signoff |
+| Hold, func and shift, SS / TT / FF | met | +30.7 / +17.3 / +9.7 ps | m3-make-signoff |
+| Setup in shift, SS | met | +427.9 ps | m3-make-signoff |
+| Slew, capacitance, fanout, both modes, every corner | Liberty limits, 320 ps slew | no violation | m3-make-signoff |
+| core_clk insertion and skew, SS, every sink with the macro clock pins | 350 ps, 80 ps | 325.1 ps, 68.8 ps | `scripts/clock_tree_report.tcl` on m3-make-signoff |
+| core_clk insertion and skew, FF | 350 ps, 80 ps | 222.2 ps, 62.9 ps | `scripts/clock_tree_report.tcl` on m3-make-signoff |
+| Lane clock insertion and skew, SS and FF | 350 ps, 80 ps | 126.3 ps, 20.0 ps at most | `scripts/clock_tree_report.tcl` on m3-make-signoff |
+| Port register skew (sign-off clock check) | 47.06 ps | 42.9 ps | m3-make-signoff |
+| Gray pointer spread, SS / FF | 150 ps | 33.2 / 16.4 ps | `scripts/pointer_timing.tcl` on m3-make-signoff |
+| Gray pointer source to first stage, SS / FF | 850 ps | 109.5 / 56.3 ps | `scripts/pointer_timing.tcl` on m3-make-signoff |
+| Static IR drop, worst rail | 2.5% | 1.40% (9.8 mV) on VSS, 0.95% on VDD, at the full-load window's 188.2 mW, with about 6 mW in each macro (its own 3.0 mW and the 3 mW assumed) | m3-make-signoff |
+| DRC | no marker beyond a stock block's classes | 0 in 9 draws of the ECO layout, which covered 236 of the 345 windows and 35 of the 36 windows that hold a change of the ECO | m3-make-signoff |
+| Router violations, LVS, equivalence, crossings | pass | 0, pass, pass, pass | m3-make-signoff |
+| Frozen since the 1.0.1 database (ports, pins, pin order, outline, placement, clock tree) | no change but the listed cells | pass | m3-make-signoff |
+| ECO size | the goals: 117 removed, 518 added, 900 nets at most | 117 cells removed, 494 added, 853 nets rerouted | m3-make-signoff |
+| Core utilization | 53% at the floorplan | 52.3% placed (p4-place-grid), 55.8% in the ECO layout | m3-make-signoff |
+| SLVT share of cells | 25% at most | 10.1% | `scripts/vt_share.tcl` on m3-make-signoff |
+| Standby power, muted against full workload, standard cells | 15% at most | 11.1% at TT (4.93 of 44.33 mW, sign-off's recorded activity); the propagated estimate gives 9.9% (5.47 of 55.07 mW) (*estimate*) | `scripts/standby_power.py` on m3-make-signoff |
+| Total power at full workload, TT | none | 188.2 mW over the full-load window: 44.3 mW in the standard cells, 71.9 mW of the macros' own view and 72 mW assumed on top of it | m3-make-signoff |
+| Scan shift through all 12 chains | every bit | 64 of 64 bits on every chain, chain 0 at 863 flops | `scripts/scan_shift_sim.py` on m3-make-signoff |
+| No control output unknown after reset | pass | pass | `scripts/fourstate_sim.sh`, m3-make-signoff |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 | m3-make-signoff |
+| Mutants caught, control logic | 14 of 20 | 20 of 20 | m3-make-signoff |
+| Planted faults in the changed logic | each caught | 7 of 7 | m3-make-signoff |
+| Line and branch coverage | 90% | 100% of lines and branches | m3-make-signoff |
 
 ## Status
 
-Released as 1.0.1 (commit 45163f6): `make signoff` from a fresh clone with
-an empty build folder gave SIGNOFF PASS at SS, TT and FF in both modes with
-nothing pending, the release run passed, and the project's own checks passed
-on the same layout (m2-make-signoff). Release 1.0 is commit a0c925f
-(m1-make-signoff). The commits after 45163f6 hold run records, reports and
-runs/signoff.csv from m2-make-signoff, and the parts of release 1.1 listed
-below. `make test` (CI) passed on a clean clone of 2396286 with an empty
-HOME: 8 passed, 0 failed, in 19 min on a machine that was also running
-`make signoff`.
+Released as 1.1 (commit e206f14, m3-make-signoff and s6-release): both
+sign-off configurations gave SIGNOFF PASS from an empty build folder with
+nothing pending, and every own check passed on both layouts. Release 1.0.1
+is commit 45163f6 (m2-make-signoff), release 1.0 commit a0c925f
+(m1-make-signoff). The figures of this README come from m3-make-signoff. The
+commits after e206f14 hold its run record, the runs table, the DRC window
+lists and these notes. `make test` (CI) passed on a clean clone of 2396286
+with an empty HOME: 8 passed, 0 failed, in 19 min; the code it tests has not
+changed since.
 
 The RTL is frozen at commit cb4cd51, which passes the lane side's applied
 reset to the core through a synchronizer of its own (review row R18). Any
@@ -145,7 +142,7 @@ Closed:
   with DRC draws beside it), the second with the critical paths in its
   record.
 
-Release 1.1, closed so far:
+Release 1.1, closed:
 
 - The rule for both lane faults, at exact edges, in the specification
   (section "Lock") and the interface (sections "Lock", "Resets" and "Status
@@ -160,47 +157,36 @@ Release 1.1, closed so far:
   R21, a lane clock stopped from power-up, eight lane-side states and the
   negatives), mutants 29 of 30 and 20 of 20 with the same survivor, 100% of
   lines and branches, and the seven faults planted in the changed logic are
-  each caught (sign-off's fault check, 7 of 7). The four-state reset and
-  latency checks pass on the patched copy (9 cycles at every lock).
-
-Release 1.1, open:
-
-- The ECO on the routed 1.0.1 database is scripted and built (run
-  l1-lane-fault-eco, commit 7586f54 with the script of 2396286): 117 cells
-  removed, 485 logic cells, 8 flops and 1 hold buffer added, 734 nets
-  rerouted by the ECO's count (850 by sign-off's), the 8 new flops on scan
-  chain 0 (855 to 863 flops), setup +20.46 ps at SS and hold +9.60 ps at FF
-  by the sign-off command. A rebuild from an empty folder gave the same
-  summary line for line.
-- Not signed off: the ECO configuration's full sign-off run passed every
-  check whose line was read while it ran, and wrote the figures now in
-  runs/signoff.csv, but its verdict, its frozen, lvs, faults and record
-  lines and the own checks on the ECO layout were lost with the machine that
-  ran it (run record l1-lane-fault-eco, section "Sign-off").
-- `make signoff` from a fresh clone of 2396286 (run m3-make-signoff) was
-  started and had not finished at this commit; it gives the verdicts of both
-  configurations, the own checks on the ECO layout and the before-and-after
-  table.
-- The further DRC draws over every window that holds an added cell or a
-  rerouted net, the six pairs of timing models of the ECO layout with their
-  read-back and a [[rebuilt]] entry for them, and the release mark.
+  each caught (sign-off's fault check, 7 of 7).
+- The ECO on the routed 1.0.1 database as a scripted stage
+  (flow/lane_fault_eco.tcl, runs l1-lane-fault-eco and m3-make-signoff): 117
+  cells removed, 485 logic cells, 8 flops and 1 hold buffer added, 737 nets
+  rerouted by the ECO's count (853 by sign-off's), the 8 new flops on scan
+  chain 0 (855 to 863 flops).
+- Its sign-off with frozen, goals and faults, the own checks on the ECO
+  layout, the views (the LEF is release 1.0.1's; twelve timing models in
+  views/lane_fault/, each pair read back within 2 ps), and `make signoff`
+  from a fresh clone with the release run (m3-make-signoff, s6-release).
+- DRC draws over the windows that hold a change: nine draws, 0 markers, 35 of
+  the 36 changed windows checked (runs/eco_drc_windows.tsv,
+  runs/drc_windows_lane_fault.tsv).
 
 Open, and listed rather than hidden (none of them is a sign-off miss of
-release 1.0.1):
+release 1.0.1 or 1.1):
 
 - One mutant survives: a channel gate held open while muted. Nothing at the
   ports shows it, and the bench may only watch the ports ("GAYAL-DPC design
   review", section "Surviving mutant").
-- In release 1.0.1, review row R17 stays a deviation (a lane left outside
-  the lock window after repeated attempts has no fault bit), and so does R21
-  (a lane whose clock stops inside its reset is held, not flagged missing).
-  Release 1.1 fixes both.
+- One window that holds a change of the release 1.1 ECO, (2,1) at x 19.2 to
+  28.8 um and y 9.4 to 18.7 um, was checked by no DRC draw: none of the
+  seeds run or read (run record m3-make-signoff, section "DRC draws")
+  draws it.
 - The timing models' setup and hold constraints are single values, so they
   do not follow the transition of the chip's input edge at the pin
   ("GAYAL-DPC integration notes", section "Timing models").
-- The DRC deck checks 69 of 345 windows a draw. 40 draws on the rebuilt
-  layout (r3-rebuild) found 0 markers and covered 291 windows together
-  (runs/drc_windows.tsv); the other 54, most of them on the die's top and
+- The DRC deck checks 69 of 345 windows a draw. On the layout of release
+  1.0.1, 40 draws (r3-rebuild) found 0 markers and covered 291 windows
+  together (runs/drc_windows.tsv); the other 54, most of them on the die's top and
   bottom rows of windows, were checked by no draw, and the draws stopped at
   40 (run record r3-rebuild, section "DRC draws").
 
@@ -237,7 +223,9 @@ doc/standby_power_report.rst, `make critical-paths` writes the limiting
 paths of the final layout to build/views/critical, and `make image` and
 `make routed-image` draw the layout pictures.
 `scripts/drc_windows.py` counts the windows that several draws of the DRC
-deck checked together.
+deck checked together, and `scripts/eco_drc_windows.py` lists the windows
+that hold a change of an ECO (from the GDS before and after) and fails while
+any of them is unchecked by the listed draws.
 
 Release 1.1 has its own stages: `make lane-fault-sources` (the patched
 copy), `lane-fault-synth` (its synthesis with the release's script),
@@ -247,7 +235,10 @@ on the 1.0.1 database, its report and GDS) and `lane-fault-views`. `make
 signoff` builds release 1.0.1 with its views, runs its sign-off beside the
 ECO stage and the ECO's views, and then runs the ECO's sign-off
 (signoff/gayal_dpc_lane_fault.toml) with the same own checks on the ECO's
-layout.
+layout. `make update-lane-fault-views` copies release 1.1's timing models to
+views/lane_fault/ (the LEF stays release 1.0.1's, which it checks), and
+`scripts/compare_models.py` gives the largest change of each model between
+two releases.
 
 ## Contents
 
@@ -263,5 +254,5 @@ layout.
 | scripts/ | The project's own checks and reports |
 | signoff/ | Sign-off configuration and the locked limits |
 | doc/ | Specification, interface, integration notes, design review, hand-off reports |
-| views/ | LEF and Liberty models of the hand-off, generated by `make update-views` |
+| views/ | LEF and Liberty models of the hand-off, generated by `make update-views` (release 1.0.1) and, in views/lane_fault/, the Liberty models of release 1.1, generated by `make update-lane-fault-views` |
 | runs/ | Run table, run records and the layout pictures |
