@@ -72,3 +72,13 @@ $(LANE_FAULT_RESULTS)/6_final.gds: $(LANE_FAULT_RESULTS)/6_1_fill.odb
 # Shift of every chain on the ECO layout, with the lengths that the ECO reports
 lane-fault-scan-shift: $(LANE_FAULT_RESULTS)/6_final.gds
 	python3 scripts/scan_shift_sim.py $(LANE_FAULT_RESULTS)/6_final.odb --eco-log $(LANE_FAULT_LOGS)/5_4_eco.log
+
+# Picture of the ECO's changes over the die, for the run records: the cells
+# that it added and removed, the wires that it changed and the DRC windows
+# that hold them. The die is the floorplan's, 221.184 x 140.4 um.
+.PHONY: lane-fault-image
+
+lane-fault-image: $(LANE_FAULT_RESULTS)/6_final.gds
+	python3 flow/eco_image.py $(ECO_RESULTS)/6_final.gds $(LANE_FAULT_RESULTS)/6_final.gds \
+		--die 221.184 140.4 --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+		--output runs/lane_fault_eco.png

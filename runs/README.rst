@@ -305,7 +305,12 @@ lists those windows (written by ``scripts/eco_drc_windows.py``) and
 runs/drc_windows_lane_fault.tsv the windows of each draw on the ECO layout
 (written by ``scripts/drc_windows.py --list``).
 routed_layout.png
-shows the GDS of m1-make-signoff.
+shows the GDS of m1-make-signoff. lane_fault_eco.png, drawn by ``make
+lane-fault-image`` (flow/eco_image.py) from m3-make-signoff's GDS before and
+after the ECO of release 1.1, shows the die with the macros in grey, the
+cells that the ECO added in red and removed in light blue, the wires that it
+changed on M3 to M7 in yellow, and the 36 DRC windows that hold a change
+outlined in blue; all lie in the west strip and the first macro column.
 
 ``make image`` draws the placed design into placed_layout.png, here from
 p4-place-grid; the placement of m1-make-signoff gave the same picture. Macros are light grey and cells without state dark

@@ -36,14 +36,21 @@ tree to the 1.0.1 database. The ECO removes 117 cells and adds 494 (485 logic
 cells, 8 flops on scan chain 0 and a hold buffer); sign-off counts 853 nets
 rerouted.
 
+![Release 1.1 ECO](runs/lane_fault_eco.png)
+
+The picture shows what the ECO changed (m3-make-signoff): added cells red,
+removed cells light blue, changed wires on M3 to M7 yellow, and the DRC
+windows that hold a change outlined in blue, over the macros in grey.
+
 `make signoff` from a fresh clone of 0ad3ba7 with an empty build folder
 (m3-make-signoff, 2 h 16 min on 8 threads) gave SIGNOFF PASS for both
 configurations: release 1.0.1 on the rebuilt base (29 passed) and release
 1.1 on the ECO layout at SS, TT and FF in both modes (31 passed, frozen,
 goals and faults included), and every own check passed on each layout.
-Commit e206f14 adds only the release's twelve timing models, which that run
-wrote, to views/lane_fault/ with a [[rebuilt]] entry (13 of 13 on that
-build), and the release run s6-release at e206f14 passed 32 checks with
+The commits from 0ad3ba7 to e206f14 add two scripts and a make target that
+`make signoff` does not run, and the release's twelve timing models, which
+that run wrote, in views/lane_fault/ with a [[rebuilt]] entry (13 of 13 on
+that build); and the release run s6-release at e206f14 passed 32 checks with
 nothing open. The lock check passed in the working copy; the run's clone did
 not sit beside the locked files, so it had nothing to compare there.
 
@@ -57,9 +64,9 @@ m1-make-signoff and the release run s3-release.
 
 The figures are those of release 1.1, from m3-make-signoff on the ECO
 layout: sign-off's report of the configuration signoff/gayal_dpc_lane_fault.toml
-and the own checks on the same layout. Its run record gives the same
-figures for release 1.0.1 beside them (they equal those of m2-make-signoff
-to the digits shown). Runs are recorded in [runs/](runs/README.rst). Figures
+and the own checks on the same layout. Its run record sets them beside
+release 1.0.1's from m2-make-signoff, which the same run's rebuild of the
+1.0.1 layout repeated to the digits shown. Runs are recorded in [runs/](runs/README.rst). Figures
 marked *estimate* rest on the table macro's typical-only timing view (paths
 through the macros, and the standby ratio, whose activity comes from the same
 simulation).
