@@ -111,9 +111,9 @@ nothing pending, and every own check passed on both layouts. Release 1.0.1
 is commit 45163f6 (m2-make-signoff), release 1.0 commit a0c925f
 (m1-make-signoff). The figures of this README come from m3-make-signoff. The
 commits after e206f14 hold its run record, the runs table, the DRC window
-lists and these notes. `make test` (CI) passed on a clean clone of 2396286
-with an empty HOME: 8 passed, 0 failed, in 19 min; the code it tests has not
-changed since.
+lists and these notes. `make test` (CI) passed on a clean clone of 14f7b54
+with an empty HOME: 8 passed, 0 failed, in 11 min 36 s on a machine that was
+also running `make signoff`.
 
 The RTL is frozen at commit cb4cd51, which passes the lane side's applied
 reset to the core through a synchronizer of its own (review row R18). Any
