@@ -291,8 +291,28 @@ together; runs/drc_windows_lane_fault.tsv lists each draw's windows
     ECO_DRC_WINDOWS FAIL: 1 of 36 changed windows unchecked
 
 35 of the 36 changed windows were checked. The one left is window (2,1),
-x 19.2 to 28.8 um and y 9.4 to 18.7 um, in the south of the west strip; no
-draw of any seed tried so far has reached it.
+x 19.2 to 28.8 um and y 9.4 to 18.7 um, in the south of the west strip. No
+draw reaches it: neither the 40 draws on r3-rebuild, nor the nine here, nor
+the window files of the seeds 31 to 40 and 50 to 111 read as above, which
+makes over a hundred draws where a window drawn at random with a fifth of
+the die would be missed by all with a chance below one in a billion. The
+sign-off command offers no way to name a window, so it cannot check this
+one (an open item whose reason is the tool's, 'tool: the drc check's draw
+never reaches window (2,1)'; sign-off's drc check itself passes, so it has
+no pending row).
+
+In its place ``scripts/eco_window_drc.py`` runs the flow's own KLayout deck
+(the ASAP7 deck of OpenROAD flow scripts) on the window, clipped with a 2 um
+halo from the GDS before and after the ECO, and fails on any marker inside
+the window that the clip before the ECO does not have::
+
+    window (2, 1), x 19.23 to 28.85 um, y 9.36 to 18.72 um: deck of 258 rules; 0 markers inside before the ECO, 0 after
+    ECO_WINDOW_DRC PASS: no marker that the window did not have before the ECO
+
+The markers that the deck gives on a clip (1,014 here) all lie at the cut,
+in the halo. On a copy of the ECO's GDS with a 12 nm square of M3 put in the
+window, it failed with four new markers (M3.A.1, M3.S.6 and two M3.W.1).
+It judges only what the ECO added, not the rules that sign-off judges.
 
 Checks seen to fail
 -------------------
@@ -302,7 +322,8 @@ files hold the same cells and wires"), on a missing GDS, and on a list of
 draws that leaves changed windows unchecked (the line above). On two small
 hand-made layouts it placed an added cell and a changed wire in the
 windows that hold them. ``scripts/compare_models.py`` failed on a missing
-model and on a model cut short, whose tables differ.
+model and on a model cut short, whose tables differ. ``scripts/eco_window_drc.py``
+failed on the planted M3 square above.
 
 What failed on the way
 ----------------------

@@ -176,7 +176,7 @@ Release 1.1, closed:
   from a fresh clone with the release run (m3-make-signoff, s6-release).
 - DRC draws over the windows that hold a change: nine draws, 0 markers, 35 of
   the 36 changed windows checked (runs/eco_drc_windows.tsv,
-  runs/drc_windows_lane_fault.tsv).
+  runs/drc_windows_lane_fault.tsv); the last one is listed below.
 
 Open, and listed rather than hidden (none of them is a sign-off miss of
 release 1.0.1 or 1.1):
@@ -185,9 +185,12 @@ release 1.0.1 or 1.1):
   ports shows it, and the bench may only watch the ports ("GAYAL-DPC design
   review", section "Surviving mutant").
 - One window that holds a change of the release 1.1 ECO, (2,1) at x 19.2 to
-  28.8 um and y 9.4 to 18.7 um, was checked by no DRC draw: none of the
-  seeds run or read (run record m3-make-signoff, section "DRC draws")
-  draws it.
+  28.8 um and y 9.4 to 18.7 um, was checked by no draw of sign-off's DRC
+  check. Reason, tool: the check's draw never reaches it (over a hundred
+  seeds run or read), and it takes no window by name. In its place the
+  flow's KLayout deck, run on the window before and after the ECO by
+  `scripts/eco_window_drc.py`, finds no marker that the ECO added (run
+  record m3-make-signoff, section "DRC draws").
 - The timing models' setup and hold constraints are single values, so they
   do not follow the transition of the chip's input edge at the pin
   ("GAYAL-DPC integration notes", section "Timing models").
@@ -232,7 +235,9 @@ paths of the final layout to build/views/critical, and `make image` and
 `scripts/drc_windows.py` counts the windows that several draws of the DRC
 deck checked together, and `scripts/eco_drc_windows.py` lists the windows
 that hold a change of an ECO (from the GDS before and after) and fails while
-any of them is unchecked by the listed draws.
+any of them is unchecked by the listed draws; `scripts/eco_window_drc.py`
+runs the flow's KLayout deck on one such window before and after the ECO
+and fails on any marker that the ECO added.
 
 Release 1.1 has its own stages: `make lane-fault-sources` (the patched
 copy), `lane-fault-synth` (its synthesis with the release's script),
