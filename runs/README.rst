@@ -263,6 +263,18 @@ better, with every lane clock met.
      - 9,532 um2
      - 66,439 placed, 57,740 logic
      - 55.8%
+   * - m4-make-signoff
+     - ``make signoff`` from an empty build folder at the commit of release 1.1
+     - 2, a6d2ed4
+     - +20.5 ps
+     - 0
+     - met
+     - +9.6 ps at FF, both modes
+     - 0
+     - 0 router, 0 deck (default draw)
+     - 9,532 um2
+     - 66,439 placed, 57,740 logic
+     - 55.8%
 
 Cell area counts the standard cells with the 6,254 tap and end cells, and the
 cell count leaves those out. Utilization is over the core with the 24 macros.
@@ -272,8 +284,8 @@ with ideal clocks, and is repaired only after the clock tree. From c1-cts-stock
 on, timing is with the built tree, hold is at FF, and the WNS of c1 and c2 is
 that of the register paths with placement parasitics. The figures of r1-route
 come from the sign-off run s1-signoff on its layout, those of e2-eco from
-s2-signoff, those of m1-make-signoff, m2-make-signoff and m3-make-signoff
-(its ECO layout) from their own sign-off runs, those of r3-rebuild from
+s2-signoff, those of m1-make-signoff, m2-make-signoff, m3-make-signoff
+and m4-make-signoff (their ECO layout) from their own sign-off runs, those of r3-rebuild from
 s4-signoff, and those of l1-lane-fault-eco from the figures its sign-off run
 recorded in runs/signoff.csv (its verdict was not read; see its record). The SLVT share was 6.6% up to p3 and 10.0% on e2-eco.
 
@@ -300,7 +312,8 @@ by ``make signoff`` from an empty build folder at the commit of release
 The ECO of release 1.1 on that layout has its own record
 (l1-lane-fault-eco), and so has the rebuild of release 1.1 by ``make
 signoff`` from an empty build folder, with its release run and the DRC draws
-over the ECO's changed windows (m3-make-signoff). runs/eco_drc_windows.tsv
+over the ECO's changed windows (m3-make-signoff), and the same at the
+commit of release 1.1 (m4-make-signoff). runs/eco_drc_windows.tsv
 lists those windows (written by ``scripts/eco_drc_windows.py``) and
 runs/drc_windows_lane_fault.tsv the windows of each draw on the ECO layout
 (written by ``scripts/drc_windows.py --list``).

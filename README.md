@@ -19,8 +19,8 @@ its routed GDS.
 
 ## Release 1.1
 
-Release 1.1 is commit e206f14, signed off by m3-make-signoff and the release
-run s6-release. It reports two lane faults that release 1.0.1 leaves silent,
+Release 1.1 is commit a6d2ed4, signed off by m4-make-signoff: `make
+signoff` from a fresh clone of that commit with an empty build folder. It reports two lane faults that release 1.0.1 leaves silent,
 on the existing `stat_lane_fault[3:0]`: a lane that shows no marker for 288
 cycles of search whatever reset holds it (review row R21), and a lane that
 rejected lock windows blame four times (R17). No port, pin, clock, mode,
@@ -42,17 +42,16 @@ The picture shows what the ECO changed (m3-make-signoff): added cells red,
 removed cells light blue, changed wires on M3 to M7 yellow, and the DRC
 windows that hold a change outlined in blue, over the macros in grey.
 
-`make signoff` from a fresh clone of 0ad3ba7 with an empty build folder
-(m3-make-signoff, 2 h 16 min on 8 threads) gave SIGNOFF PASS for both
-configurations: release 1.0.1 on the rebuilt base (29 passed) and release
-1.1 on the ECO layout at SS, TT and FF in both modes (31 passed, frozen,
-goals and faults included), and every own check passed on each layout.
-The commits from 0ad3ba7 to e206f14 add two scripts and a make target that
-`make signoff` does not run, and the release's twelve timing models, which
-that run wrote, in views/lane_fault/ with a [[rebuilt]] entry (13 of 13 on
-that build); and the release run s6-release at e206f14 passed 32 checks with
-nothing open. The lock check passed in the working copy; the run's clone did
-not sit beside the locked files, so it had nothing to compare there.
+`make signoff` from a fresh clone of a6d2ed4 with an empty build folder
+(m4-make-signoff, 2 h 19 min on 8 threads, in a clone beside the
+specification's locked files) gave SIGNOFF PASS for both configurations:
+release 1.0.1 on the rebuilt base (30 passed) and release 1.1 on the ECO
+layout at SS, TT and FF in both modes (32 passed: lock, frozen, goals,
+faults, record and the rebuilt check of the LEF and the twelve release 1.1
+models included), and every own check passed on each layout. Before it,
+m3-make-signoff (a fresh clone of 0ad3ba7) gave the same verdicts, wrote the
+release's models, which e206f14 committed, and its layout had the DRC draws;
+the release run s6-release at e206f14 passed 32 checks with nothing open.
 
 Release 1.0.1 is commit 45163f6, signed off by m2-make-signoff and the
 release run s5-release: the late and early timing models, power and IR drop
@@ -62,56 +61,59 @@ m1-make-signoff and the release run s3-release.
 
 ## Targets and results
 
-The figures are those of release 1.1, from m3-make-signoff on the ECO
+The figures are those of release 1.1, from m4-make-signoff on the ECO
 layout: sign-off's report of the configuration signoff/gayal_dpc_lane_fault.toml
-and the own checks on the same layout. Its run record sets them beside
-release 1.0.1's from m2-make-signoff, which the same run's rebuild of the
-1.0.1 layout repeated to the digits shown. Runs are recorded in [runs/](runs/README.rst). Figures
+and the own checks on the same layout. They equal those of m3-make-signoff
+but for the hold slack at FF (+9.6 against +9.7 ps), the latest lane_clk2
+sink (126.4 against 126.3 ps) and the nets rerouted (852 against 853); the
+record of m3-make-signoff sets them beside release 1.0.1's from
+m2-make-signoff. Runs are recorded in [runs/](runs/README.rst). Figures
 marked *estimate* rest on the table macro's typical-only timing view (paths
 through the macros, and the standby ratio, whose activity comes from the same
 simulation).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, symbols per core cycle | 24 | 24 | m3-make-signoff (bench workload) |
-| Latency, buffer read to DAC port | 10 cycles at most | 9 cycles at all 48 locks of the bench runs | `scripts/latency.py`, m3-make-signoff |
-| Cells | about 50,000, at most 100,000 | 64,579 cells in the synthesized netlist of the patched RTL (`synth_cells`), 57,740 of them with buffers and ties left out (`logic_cells`, the figure that the limit judges); 66,439 placed in the ECO layout, clock tree and repair buffers included, fill, decap and taps left out (`placed_cells`) | m3-make-signoff |
-| Die area | 31,250 um2 at most | 31,054 um2 (221.18 x 140.40 um) | m3-make-signoff |
-| Setup, routed and extracted, func, SS / TT / FF | met | +20.5 / +120.1 / +168.3 ps (*estimate* through the macros) | m3-make-signoff |
-| Hold, func and shift, SS / TT / FF | met | +30.7 / +17.3 / +9.7 ps | m3-make-signoff |
-| Setup in shift, SS | met | +427.9 ps | m3-make-signoff |
-| Slew, capacitance, fanout, both modes, every corner | Liberty limits, 320 ps slew | no violation | m3-make-signoff |
-| core_clk insertion and skew, SS, every sink with the macro clock pins | 350 ps, 80 ps | 325.1 ps, 68.8 ps | `scripts/clock_tree_report.tcl` on m3-make-signoff |
-| core_clk insertion and skew, FF | 350 ps, 80 ps | 222.2 ps, 62.9 ps | `scripts/clock_tree_report.tcl` on m3-make-signoff |
-| Lane clock insertion and skew, SS and FF | 350 ps, 80 ps | 126.3 ps, 20.0 ps at most | `scripts/clock_tree_report.tcl` on m3-make-signoff |
-| Port register skew (sign-off clock check) | 47.06 ps | 42.9 ps | m3-make-signoff |
-| Gray pointer spread, SS / FF | 150 ps | 33.2 / 16.4 ps | `scripts/pointer_timing.tcl` on m3-make-signoff |
-| Gray pointer source to first stage, SS / FF | 850 ps | 109.5 / 56.3 ps | `scripts/pointer_timing.tcl` on m3-make-signoff |
-| Static IR drop, worst rail | 2.5% | 1.40% (9.8 mV) on VSS, 0.95% on VDD, at the full-load window's 188.2 mW, with about 6 mW in each macro (its own 3.0 mW and the 3 mW assumed) | m3-make-signoff |
-| DRC | no marker beyond a stock block's classes | 0 in 9 draws of the ECO layout, which covered 236 of the 345 windows and 35 of the 36 windows that hold a change of the ECO | m3-make-signoff |
-| Router violations, LVS, equivalence, crossings | pass | 0, pass, pass, pass | m3-make-signoff |
-| Frozen since the 1.0.1 database (ports, pins, pin order, outline, placement, clock tree) | no change but the listed cells | pass | m3-make-signoff |
-| ECO size | the goals: 117 removed, 518 added, 900 nets at most | 117 cells removed, 494 added, 853 nets rerouted | m3-make-signoff |
-| Core utilization | 53% at the floorplan | 52.3% placed (p4-place-grid), 55.8% in the ECO layout | m3-make-signoff |
-| SLVT share of cells | 25% at most | 10.1% | `scripts/vt_share.tcl` on m3-make-signoff |
-| Standby power, muted against full workload, standard cells | 15% at most | 11.1% at TT (4.93 of 44.33 mW, sign-off's recorded activity); the propagated estimate gives 9.9% (5.47 of 55.07 mW) (*estimate*) | `scripts/standby_power.py` on m3-make-signoff |
-| Total power at full workload, TT | none | 188.2 mW over the full-load window: 44.3 mW in the standard cells, 71.9 mW of the macros' own view and 72 mW assumed on top of it | m3-make-signoff |
-| Scan shift through all 12 chains | every bit | 64 of 64 bits on every chain, chain 0 at 863 flops | `scripts/scan_shift_sim.py` on m3-make-signoff |
-| No control output unknown after reset | pass | pass | `scripts/fourstate_sim.sh`, m3-make-signoff |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 | m3-make-signoff |
-| Mutants caught, control logic | 14 of 20 | 20 of 20 | m3-make-signoff |
-| Planted faults in the changed logic | each caught | 7 of 7 | m3-make-signoff |
-| Line and branch coverage | 90% | 100% of lines and branches | m3-make-signoff |
+| Throughput, symbols per core cycle | 24 | 24 | m4-make-signoff (bench workload) |
+| Latency, buffer read to DAC port | 10 cycles at most | 9 cycles at all 48 locks of the bench runs | `scripts/latency.py`, m4-make-signoff |
+| Cells | about 50,000, at most 100,000 | 64,579 cells in the synthesized netlist of the patched RTL (`synth_cells`), 57,740 of them with buffers and ties left out (`logic_cells`, the figure that the limit judges); 66,439 placed in the ECO layout, clock tree and repair buffers included, fill, decap and taps left out (`placed_cells`) | m4-make-signoff |
+| Die area | 31,250 um2 at most | 31,054 um2 (221.18 x 140.40 um) | m4-make-signoff |
+| Setup, routed and extracted, func, SS / TT / FF | met | +20.5 / +120.1 / +168.3 ps (*estimate* through the macros) | m4-make-signoff |
+| Hold, func and shift, SS / TT / FF | met | +30.7 / +17.3 / +9.6 ps | m4-make-signoff |
+| Setup in shift, SS | met | +427.9 ps | m4-make-signoff |
+| Slew, capacitance, fanout, both modes, every corner | Liberty limits, 320 ps slew | no violation | m4-make-signoff |
+| core_clk insertion and skew, SS, every sink with the macro clock pins | 350 ps, 80 ps | 325.1 ps, 68.8 ps | `scripts/clock_tree_report.tcl` on m4-make-signoff |
+| core_clk insertion and skew, FF | 350 ps, 80 ps | 222.2 ps, 62.9 ps | `scripts/clock_tree_report.tcl` on m4-make-signoff |
+| Lane clock insertion and skew, SS and FF | 350 ps, 80 ps | 126.4 ps, 20.0 ps at most | `scripts/clock_tree_report.tcl` on m4-make-signoff |
+| Port register skew (sign-off clock check) | 47.06 ps | 42.9 ps | m4-make-signoff |
+| Gray pointer spread, SS / FF | 150 ps | 33.2 / 16.4 ps | `scripts/pointer_timing.tcl` on m4-make-signoff |
+| Gray pointer source to first stage, SS / FF | 850 ps | 109.5 / 56.3 ps | `scripts/pointer_timing.tcl` on m4-make-signoff |
+| Static IR drop, worst rail | 2.5% | 1.40% (9.8 mV) on VSS, 0.95% on VDD, at the full-load window's 188.2 mW, with about 6 mW in each macro (its own 3.0 mW and the 3 mW assumed) | m4-make-signoff |
+| DRC | no marker beyond a stock block's classes | 0 in the default draw; 0 in 9 draws of the m3-make-signoff ECO layout, which covered 236 of the 345 windows and 35 of the 36 windows that hold a change of the ECO | m4-make-signoff, m3-make-signoff |
+| Router violations, LVS, equivalence, crossings | pass | 0, pass, pass, pass | m4-make-signoff |
+| Frozen since the 1.0.1 database (ports, pins, pin order, outline, placement, clock tree) | no change but the listed cells | pass | m4-make-signoff |
+| ECO size | the goals: 117 removed, 518 added, 900 nets at most | 117 cells removed, 494 added, 852 nets rerouted | m4-make-signoff |
+| Core utilization | 53% at the floorplan | 52.3% placed (p4-place-grid), 55.8% in the ECO layout | m4-make-signoff |
+| SLVT share of cells | 25% at most | 10.1% | `scripts/vt_share.tcl` on m4-make-signoff |
+| Standby power, muted against full workload, standard cells | 15% at most | 11.1% at TT (4.93 of 44.33 mW, sign-off's recorded activity); the propagated estimate gives 9.9% (5.47 of 55.07 mW) (*estimate*) | `scripts/standby_power.py` on m4-make-signoff |
+| Total power at full workload, TT | none | 188.2 mW over the full-load window: 44.3 mW in the standard cells, 71.9 mW of the macros' own view and 72 mW assumed on top of it | m4-make-signoff |
+| Scan shift through all 12 chains | every bit | 64 of 64 bits on every chain, chain 0 at 863 flops | `scripts/scan_shift_sim.py` on m4-make-signoff |
+| No control output unknown after reset | pass | pass | `scripts/fourstate_sim.sh`, m4-make-signoff |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 | m4-make-signoff |
+| Mutants caught, control logic | 14 of 20 | 20 of 20 | m4-make-signoff |
+| Planted faults in the changed logic | each caught | 7 of 7 | m4-make-signoff |
+| Line and branch coverage | 90% | 100% of lines and branches | m4-make-signoff |
 
 ## Status
 
-Released as 1.1 (commit e206f14, m3-make-signoff and s6-release): both
+Released as 1.1 (commit a6d2ed4, m4-make-signoff; m3-make-signoff and
+s6-release before it): both
 sign-off configurations gave SIGNOFF PASS from an empty build folder with
 nothing pending, and every own check passed on both layouts. Release 1.0.1
 is commit 45163f6 (m2-make-signoff), release 1.0 commit a0c925f
-(m1-make-signoff). The figures of this README come from m3-make-signoff. The
-commits after e206f14 hold its run record, the runs table, the DRC window
-lists and these notes. `make test` (CI) passed on a clean clone of 14f7b54
+(m1-make-signoff). The figures of this README come from m4-make-signoff. The
+commits after a6d2ed4 hold the ECO picture and its make target, the
+stand-in DRC check of one window, run records and these notes. `make test` (CI) passed on a clean clone of 14f7b54
 with an empty HOME: 8 passed, 0 failed, in 11 min 36 s on a machine that was
 also running `make signoff`.
 
