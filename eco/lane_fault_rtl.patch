@@ -31,20 +31,22 @@ diff -ru a/rtl/lane_align.sv b/rtl/lane_align.sv
  
      // Pointer decode
      for (genvar i = 0; i < 4; i++) begin : g_bit
-@@ -155,9 +162,10 @@
+@@ -155,9 +162,12 @@
  
      // Missing lane
      // A lane counts as missing only after a full frame and the skew have passed without a marker,
 -    // so a search that starts between the lanes' markers blames nobody.
-+    // so a search that starts between the lanes' markers blames nobody. The lane's own resets do
-+    // not hold the count, because a lane whose clock stopped can keep either of them high.
++    // so a search that starts between the lanes' markers blames nobody. The count runs through the
++    // lane's own resets and its 32 cycles of hold, because a lane whose clock stopped can keep either
++    // reset high. Only an eligible lane's marker restarts it, because the pointer of a held lane can
++    // select a stale buffer entry.
      always_ff @(posedge core_clk) begin
 -      if (core_rst || locked || !eligible || missing || (step && rd_word[lane][48])) begin
-+      if (core_rst || locked || missing || (step && rd_word[lane][48])) begin
++      if (core_rst || locked || missing || (eligible && step && rd_word[lane][48])) begin
          marker_wait <= '0;
        end else begin
          marker_wait <= marker_wait + 9'd1;
-@@ -166,6 +174,34 @@
+@@ -166,6 +176,34 @@
  
      assign missing = marker_wait == 9'(MISSING_CYCLES - 1);
      assign missing_lanes[lane] = missing;
@@ -79,7 +81,7 @@ diff -ru a/rtl/lane_align.sv b/rtl/lane_align.sv
    end
  
    // Search window
-@@ -197,7 +233,7 @@
+@@ -197,7 +235,7 @@
        lane_fault <= '0;
      end else begin
        locked <= locked_next;
