@@ -29,9 +29,13 @@ file.
 
 Two host habits now show in the flags. A lane held in reset through a search
 is flagged after 288 cycles, and so is a lane released more than about a
-frame after the core. A host that brings its lanes up one by one should
-clear the flags with a CLEAR packet after the first lock, as it would after
-any lane fault.
+frame after the core. A lane released shortly after the core can be flagged
+as well, when its first marker becomes visible inside its 32 cycles of hold
+and its next one comes more than 288 cycles after the core left reset (core
+released at edge 7, lane 1 about 7 cycles later, its hold ending at 58, its
+marker visible at 45 and the next at 301: the bit is due at 296). So every
+host clears the flags with a CLEAR packet after the first lock, as it would
+after any lane fault.
 
 The change was made as an ECO on the signed-off 1.0.1 database, so the
 layout keeps every placed cell and the clock tree of release 1.0.1 and only
@@ -339,7 +343,8 @@ At power-up the chip must:
    edges of each lane clock, then wait for ``stat_locked``.
 #. Load the tables with TABLE packets, and the nominal levels and
    coefficients if their defaults do not fit.
-#. Send MUTE with data 0 and release the ``mute`` pin.
+#. Send MUTE with data 0 and release the ``mute`` pin, and send a CLEAR
+   packet, because the bring-up can leave lane fault bits set.
 
 The configuration mute bit is 1 after every core reset, so step 4 needs the
 MUTE packet as well as the pin. After a core reset alone the chip repeats

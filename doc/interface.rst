@@ -369,7 +369,9 @@ Every table read is checked. A mismatch sets ``stat_parity_err`` only when a
 sample made from the failing entry is used by a word that reaches the port
 with its corrected codes. That is its own word, and also the next word when
 the sample is in slot 23, because the next word's slot 0 takes it as
-``x(n-1)``. The flag is set at the edge after the port edge of the word that
+``x(n-1)``. At 3 and 4 taps slot 0 also counts for the word before, and at
+4 taps slot 22 counts for the next word as well. A sample counts whatever
+its coefficient. The flag is set at the edge after the port edge of the word that
 used the sample. The codes are still computed from the stored level and
 glitch terms. So stale macro outputs left from before a mute, or random
 contents read while the slots were idle, never set the flag.
@@ -380,13 +382,17 @@ Lock
 After a core reset, or after a loss of lock, the block searches each lane's
 buffer for a marker word, and locks when all four lanes have shown one within
 24 core cycles of each other. Only words that become visible after the search
-starts count. For each lane it records ``t_N``, the edge at
+starts count, that is, after the edge at which lock falls or at which the
+core leaves reset. For each lane it records ``t_N``, the edge at
 which the second synchronizer stage first holds a write pointer that shows the
 lane's marker word as written. The rotation then starts at
 ``R = max over N of (t_N - N) + 5``, and lane ``N``'s marker word is read at
 edge ``R + N``, lane 0 first, so the four marker words fall in one rotation
 round. Lock rises at the edge at which the gearbox register takes lane 0's
-marker word, ``G(0) = R``. The specification's section on the buffer depth
+marker word, ``G(0) = R``. A lane that the core holds from a cycle that ends
+before ``R`` is no longer found, and the search goes on. A lane held from
+the cycle that ends at ``R`` still lets lock rise at ``R``, and lock then
+falls at ``R + 1`` with the lane's bit. The specification's section on the buffer depth
 budget shows how this margin and the checks below cover 4 words of skew plus
 one word of wander either way.
 
@@ -495,7 +501,9 @@ aperture may be sampled at that edge or the next.
        ``8'h80`` from the fourth edge. A TABLE write lands if its edge
        ``G(e) + 5`` comes no later than the second edge, and is lost
        otherwise. The core leaves reset at the second rising edge after
-       ``rst_core_n`` rises, and then searches for lock.
+       ``rst_core_n`` rises, and then searches for lock. It also ends the 32
+       cycles of hold of every lane whose own resets are no longer seen in
+       the core's last reset cycle.
    * - ``lane_rst_nN``
      - Stops the writes of lane ``N`` and clears its write pointer. The
        lane's reset is also synchronized on ``core_clk``, so the core sees it
@@ -578,9 +586,13 @@ CLEAR packet or a core reset.
 
        For a lane that shows no marker, ``k + 289``, where ``k`` is the last
        edge that ended a cycle in which the block was locked or in core
-       reset, or the search saw a marker word of the lane. The lane's own
-       resets and its 32 cycles of hold do not count. The bit is set again
-       every 288 cycles while no marker shows.
+       reset, or the search saw a marker word of the lane. The search sees a
+       marker that became visible at edge ``t`` in the cycle that ends at
+       ``t + 1``. A marker seen in the cycle that ends at ``k + 288`` or
+       ``k + 289`` comes too late to stop the bit. The count runs through
+       the lane's own resets and its 32 cycles of hold, and a marker that
+       becomes visible while the core holds the lane does not restart it.
+       The bit is set again every 288 cycles while no marker shows.
 
        For a lane blamed by a rejected window (section "Lock"), which
        blames nobody while the core holds a lane, for the fourth time since the last edge that ended a cycle in which the block

@@ -545,8 +545,9 @@ slot results are ORed and delayed beside the tag to the port edge, and
 codes. Slot 23's result is also delayed by one more word and counted for the
 next word, because that word's slot 0 uses the sample as ``x(n-1)``. A bad
 entry in slot 23 of a muted word therefore still sets the flag when the next
-word is shown. At 3 or 4 taps the first slots' results count for the word
-before in the same way. Stale macro outputs from before a mute, or random
+word is shown. At 3 and 4 taps slot 0 also counts for the word before, and at
+4 taps slot 22 counts for the next word as well. A sample counts whatever
+its coefficient. Stale macro outputs from before a mute, or random
 contents read while the tables are still being loaded at power-up, never set
 the flag.
 
@@ -679,7 +680,10 @@ fault bit. Both are cleared while the block is locked or in core reset.
   cycles of search, one frame of 256 cycles plus 32 cycles of margin. A
   healthy lane shows a marker every 256 cycles, so a search that starts
   between the lanes' markers costs at most one frame and blames nobody. The
-  lane's own resets and its 32 cycles of hold do not stop this count. A lane
+  count runs through the lane's own resets and its 32 cycles of hold, and a
+  marker that becomes visible while the core holds the lane does not restart
+  it, because the pointer of a held lane can show a word written as the reset
+  came or select a stale buffer entry. A lane
   whose clock stops inside its reset keeps its applied reset high, and a lane
   whose clock never starts keeps whatever its synchronizer held at power-up,
   so only a count that runs through both resets flags these lanes in every
