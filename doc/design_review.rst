@@ -10,7 +10,10 @@ two taps, the carry-save datapath and the exact lock, reset and
 configuration edges. Rows R21 to R25 come from a review of the plan as
 changed for the lane side's applied reset and the power grid. Rows from R26
 come from a review of release 1.1's lane-fault rule, which works each case
-through a short simulation of the patched RTL outside the bench. The fix
+through a short simulation of the patched RTL outside the bench. R30 is a
+fault of release 1.1's missing-marker count, mended in release 1.1.1, and
+rows from R31 come from a review of the rule as changed with that mend, in
+the same way. The fix
 column says what the design does now, as defined in "GAYAL-DPC interface"
 and "GAYAL-DPC specification", and says so where a row needed no change or
 its fix is not built. Rows R16, R17 and R21 describe release 1.1, whose RTL
@@ -467,6 +470,68 @@ R26 and the new outcomes of R16, R17 and R21 on the patched copy.
        rows R16, R17 and R21 still gave release 1.0.1's outcomes.
      - Rows R16, R17 and R21 now give both releases' outcomes.
      - ``+test=skew`` in release 1.1, as in R16.
+   * - R30
+     - Serious
+     - Release 1.1. Locked, lane A's reset first sampled at ``L - 2`` and
+       held, so lock falls at ``L``. Lane B's reset falls 1.5 ns before the
+       lane edge that samples B's next marker word and lasts 3.5 lane
+       periods, so the word is still written and becomes visible at
+       ``L + 45`` while the core holds B. ``stat_lane_fault[B]``, due at
+       ``L + 289``, never rises. In a second case B's marker is seen at
+       ``tv``, and B's reset, first sampled at ``tv + 20`` to ``tv + 23``,
+       clears the write count from ``m + 8``. The core reads the cleared
+       pointer as a step, selects the stale entry that still holds the
+       marker word, and the bit comes at ``tv + 322`` instead of
+       ``tv + 290``.
+     - Only a marker of an eligible lane restarts the missing-marker count,
+       so the count takes no pointer change and no buffer word of a lane
+       that the core holds. The interface and the specification say that a
+       marker that becomes visible while the core holds the lane does not
+       restart the count.
+     - TESTNAME_R30. Planted fault
+       ``lane_fault_missing_restart_held`` (the unqualified restart) must
+       fail the bench.
+   * - R31
+     - Minor
+     - All four markers visible at edge 100, so ``R = 105``. Lane 3's clock
+       gives two edges in one core cycle, and its pointer steps by two
+       words in the cycle that ends at 104 (or 105). Lock rises at 105 and
+       stays up until the misplaced-marker check drops it at 366, with
+       ``stat_lane_fault[3]`` at 367, while lane 3 is read one word off.
+       The fault table's pointer jump would drop lock at 106 or 105.
+     - Not fixed in release 1.1.1, whose only RTL change is R30. The jump
+       check looks at the pointer only in its own cycle, so a jump seen
+       while lock is still low at ``R - 1`` or ``R`` is lost. A lane clock
+       within its specification cannot make such a jump. The interface
+       (section "Lock") gives this behaviour. The proposed RTL fix drops
+       lock on any lane that is not eligible while locked, which gives
+       ``R + 1`` with the bit at ``R + 2``.
+     - The review's simulation, with the jump in the cycles that end at
+       ``R - 2``, ``R - 1``, ``R`` and ``R + 1``: only ``R - 1`` and ``R``
+       differ from the fault table. Not in the bench.
+   * - R32
+     - Minor
+     - The ports table named only a loss of lock and a missing marker as
+       causes of ``stat_lane_fault[N]``. Lanes 1 to 3 show markers at
+       ``100 + 256i`` and lane 0 at ``125 + 256i``. The block never locks
+       and lane 0 shows a marker every frame, yet its bit rises at 407 at
+       the fourth blame. The section "Lock" also called the 288 cycles a
+       frame plus the skew.
+     - The ports table names the fourth rejected window too, and "Lock"
+       gives 288 cycles as a frame plus 32 cycles of margin. No RTL change.
+     - ``+test=lane_fault`` (R17's case) sets the bit by blames. The
+       review's simulation of this case: bit 0 at 407.
+   * - R33
+     - Minor
+     - The integration notes said a lane released shortly after the core is
+       flagged when its next marker comes more than 288 cycles after the
+       core left reset. With ``k = 47`` and the lane held to 98, markers
+       visible at 78 and at ``k + 287`` set the bit at ``k + 289``.
+     - The notes give 287 or more cycles, from the interface's rule that a
+       marker seen in the cycle that ends at ``k + 288`` or ``k + 289``
+       comes too late.
+     - The review's simulation with the next marker at ``k + 286`` (no
+       bit) and ``k + 287`` (bit at ``k + 289``).
 
 Cases of the lane-fault review that showed no fault, each run in the
 review's simulation of the patched RTL: relocks after a core reset for five
@@ -478,10 +543,26 @@ set (it stays set), the mute pin toggled and a MUTE packet during both
 counts, the R17 case with the lanes 23, 24 and 25 cycles apart, the R21
 case, a lane clock stopped from eight random power-up states, a lane held
 for 600 lane edges, the four lanes reset one after another, and all four
-held together. Not checked: path delays, a late lane reset whose stale word
-at the read pointer is a marker (the missing count would take it as seen),
-and a found lane dropped between the window's close and lock, which needs
-more than 4 words of skew.
+held together. Not checked: path delays, and a late lane reset whose stale
+word at the read pointer is a marker, which R30 later showed.
+
+Cases of the review of the mended count that showed no fault, each run in
+a short simulation of the patched RTL: a lane reset first sampled at
+``R - 3``, ``R - 2`` and ``R - 1``; a pointer jump in the cycle that ends
+at ``R - 2`` or ``R + 1``; late applied resets from write counts 15 and 14
+with a stale marker at the read pointer (the bit at 289 cycles after the
+last real marker); a core reset during a lane's hold, with the lane's
+resets ended before the core's last reset cycle and still seen in it; a
+jump in the core's last reset cycle and in the one after it; a window that
+closes in the last cycle of a hold and in the one after it; the bit
+repeated every 288 cycles after a lock fall; lock falling one edge before
+and at the edge at which a marker becomes visible; and the integration
+notes' late-release example. Not checked: path delays and the synchronizer
+aperture, the bench itself, and one case outside the host's rule. With
+markers 22 cycles apart and a found lane's reset first sampled two edges
+later, the window does not close at ``t + 25`` but stays open until its
+count wraps, and closes at ``t + 153`` with a blame. It needs more than
+5 words of skew.
 
 Surviving mutant
 ----------------

@@ -31,9 +31,10 @@ Two host habits now show in the flags. A lane held in reset through a search
 is flagged after 288 cycles, and so is a lane released more than about a
 frame after the core. A lane released shortly after the core can be flagged
 as well, when its first marker becomes visible inside its 32 cycles of hold
-and its next one comes more than 288 cycles after the core left reset (core
-released at edge 7, lane 1 about 7 cycles later, its hold ending at 58, its
-marker visible at 45 and the next at 301: the bit is due at 296). So every
+and its next one becomes visible 287 or more cycles after the core left
+reset (core released at edge 7, lane 1 about 7 cycles later, its hold
+ending at 58, its marker visible at 45 and the next at 301: the bit is due
+at 296). So every
 host clears the flags with a CLEAR packet after the first lock, as it would
 after any lane fault.
 

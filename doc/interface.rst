@@ -65,8 +65,9 @@ the resets, which are asynchronous and are synchronized inside the block.
    * - ``stat_lane_fault[3:0]``
      - out
      - core_clk
-     - Sticky. Bit ``N`` is set when lane ``N`` caused a loss of lock or
-       showed no marker for 288 cycles of search.
+     - Sticky. Bit ``N`` is set when lane ``N`` caused a loss of lock,
+       showed no marker for 288 cycles of search, or was blamed by a fourth
+       rejected lock window.
    * - ``stat_crc_err``
      - out
      - core_clk
@@ -390,9 +391,13 @@ lane's marker word as written. The rotation then starts at
 edge ``R + N``, lane 0 first, so the four marker words fall in one rotation
 round. Lock rises at the edge at which the gearbox register takes lane 0's
 marker word, ``G(0) = R``. A lane that the core holds from a cycle that ends
-before ``R`` is no longer found, and the search goes on. A lane held from
-the cycle that ends at ``R`` still lets lock rise at ``R``, and lock then
-falls at ``R + 1`` with the lane's bit. The specification's section on the buffer depth
+before ``R`` is no longer found, and the search goes on. A lane held by its
+resets from the cycle that ends at ``R`` still lets lock rise at ``R``, and
+lock then falls at ``R + 1`` with the lane's bit. A pointer jump seen in the
+cycle that ends at ``R - 1`` or ``R`` is not caught. Lock rises at ``R``,
+and the lane is read one word off until its next marker position, where the
+misplaced-marker check drops lock. Such a jump needs two lane clock edges
+in one core cycle, which a lane clock within its specification never gives. The specification's section on the buffer depth
 budget shows how this margin and the checks below cover 4 words of skew plus
 one word of wander either way.
 
@@ -457,7 +462,7 @@ at ``t + 25``. For a reset first sampled at edge ``a`` the hold covers the
 cycles from the one that ends at ``a + 2``, as for the lock fault. The
 fourth blame of a lane since the block was last locked or in core reset sets
 its fault bit. A lane that shows no marker for 288 core cycles of search (a
-frame plus the skew) sets its fault bit too, whether or not it is held in
+frame plus 32 cycles of margin) sets its fault bit too, whether or not it is held in
 reset. Both edges are given in section "Status outputs".
 
 The host must keep the four lanes within 4 words of each other whenever the
