@@ -1,7 +1,7 @@
 diff -ruN a/tb/gayal_dpc_model_pkg.sv b/tb/gayal_dpc_model_pkg.sv
---- a/tb/gayal_dpc_model_pkg.sv	2026-12-22 02:11:48.761397502 +0000
-+++ b/tb/gayal_dpc_model_pkg.sv	2026-12-22 03:32:44.922712965 +0000
-@@ -105,6 +105,208 @@
+--- a/tb/gayal_dpc_model_pkg.sv
++++ b/tb/gayal_dpc_model_pkg.sv
+@@ -105,6 +105,209 @@
      return 1024 * symbol - 1536;
    endfunction
  
@@ -154,11 +154,12 @@ diff -ruN a/tb/gayal_dpc_model_pkg.sv b/tb/gayal_dpc_model_pkg.sv
 +      end
 +      reading = locked ? 1 : start;
 +
-+      // missing-marker count, which the lane's own resets do not stop
++      // Missing-marker count, which the lane's own resets do not stop. Only a marker of an eligible
++      // lane restarts it: the core ignores a held lane's pointer, which can select a stale entry.
 +      for (int n = 0; n < 4; n++) begin
 +        missing = marker_wait[n] < 0 ? UNKNOWN : int'(marker_wait[n] == MISSING_LIMIT - 1);
 +        missing_set[n] = core_rst ? 0 : missing;
-+        clear = either(int'(core_rst || locked), either(missing, seen[n]));
++        clear = either(int'(core_rst || locked), either(missing, both(eligible[n], seen[n])));
 +        if (clear == 1) marker_wait[n] = 0;
 +        else if (clear == 0 && marker_wait[n] >= 0) marker_wait[n]++;
 +        else marker_wait[n] = -1;
@@ -211,8 +212,8 @@ diff -ruN a/tb/gayal_dpc_model_pkg.sv b/tb/gayal_dpc_model_pkg.sv
      int x[SLOTS];
      bit known[SLOTS];
 diff -ruN a/tb/gayal_dpc_tb.sv b/tb/gayal_dpc_tb.sv
---- a/tb/gayal_dpc_tb.sv	2026-12-22 02:11:48.761480333 +0000
-+++ b/tb/gayal_dpc_tb.sv	2026-12-22 04:24:52.426358817 +0000
+--- a/tb/gayal_dpc_tb.sv
++++ b/tb/gayal_dpc_tb.sv
 @@ -187,15 +187,51 @@
    longint count_times[LANES][$];
    int count_values[LANES][$];
@@ -716,7 +717,19 @@ diff -ruN a/tb/gayal_dpc_tb.sv b/tb/gayal_dpc_tb.sv
        lock_barred_until = -1;
      end
      beyond_budget = 0;
-@@ -2165,6 +2496,201 @@
+@@ -1971,9 +2302,11 @@
+     for (int n = 0; n < LANES; n++) causes[n] = n == lane ? cause : "";
+   endfunction
+ 
++  // a rise before the CLEAR no longer counts for expect_rise
+   task automatic clear_flags();
+     send(COMMAND_CLEAR, 0, 0);
+     cycles(80);
++    for (int n = 0; n < LANES; n++) if (stat_lane_fault[n] !== 1'b1) flag_rise[n] = NEVER;
+   endtask
+ 
+   // exact lock edges
+@@ -2165,6 +2498,363 @@
      cycles(400);
    endtask
  
@@ -799,11 +812,163 @@ diff -ruN a/tb/gayal_dpc_tb.sv b/tb/gayal_dpc_tb.sv
 +    if (unsent.size() > 0) next_packet_frame = unsent[0];
 +  endfunction
 +
++  // markers of a held lane
++
++  // lane edge that samples the lane's next marker word after a time
++  function automatic longint marker_edge_after(int lane, longint after_ps);
++    longint edge_index;
++    edge_index = lane_edge[lane] + 1;
++    while ((edge_index - lane_delay[lane]) % FRAME_WORDS != 0 || lane_time(lane, edge_index) <= after_ps) edge_index++;
++    return edge_index;
++  endfunction
++
++  // edge from which the second pointer stage shows a word written at a time
++  function automatic longint visible_from(longint write_ps);
++    longint early;
++    longint late;
++    capture_edges(write_ps, early, late);
++    if (early != late) fail($sformatf("bench: lane write at %0d ps in the aperture of edge %0d", write_ps, early));
++    return early + 1;
++  endfunction
++
++  // first edge that samples a pin change, which must keep clear of the core edges
++  function automatic longint sampled_from(longint change_ps);
++    longint early;
++    longint late;
++    capture_edges(change_ps, early, late);
++    if (core_time(early) - change_ps < PIN_DELAY_PS / 2 || change_ps - core_time(early - 1) < PIN_DELAY_PS / 2) begin
++      fail($sformatf("bench: pin change at %0d ps too near a core edge", change_ps));
++    end
++    return early;
++  endfunction
++
++  // buffer entry that holds a sample, or -1
++  function automatic int entry_of(int lane, longint sample);
++    for (int index = 0; index < 8; index++) if (entry_sample[lane][index] == sample) return index;
++    return -1;
++  endfunction
++
++  // port reset that drops lock at an edge
++  task automatic drop_lock_at(int lane, longint fall_edge, string name);
++    string causes[LANES];
++    while (cycle < fall_edge - 3) @(posedge core_clk);
++    #(PIN_DELAY_PS);
++    set_lane_reset(lane, 0);
++    flag_cause(lane, cycle + 1, cycle + 1 + FLAG_BOUND);
++    time_fault(cycle + 1);
++    lock_hold_until = NEVER;
++    single_cause(lane, "lane reset", causes);
++    expect_fall(4'b0001 << lane, causes, name);
++    if (fallen_at != fall_edge) begin
++      fail($sformatf("bench: %s: lock fell at edge %0d, the case needs %0d", name, fallen_at, fall_edge));
++    end
++  endtask
++
++  task automatic release_lane(int lane, longint at_edge);
++    while (cycle < at_edge) @(posedge core_clk);
++    after_edge();
++    set_lane_reset(lane, 1);
++  endtask
++
++  // Lane held_lane drops lock at L and stays in reset. The port reset of the other lane falls
++  // 1.5 ns before the lane edge that samples its next marker word and lasts 3.5 lane periods. Its
++  // lane side applies it two lane edges later, so the marker word is written, and becomes visible
++  // at L + 45 while the core already holds the lane. The lane's count runs on from L, and its bit
++  // rises at L + 289, before its next marker at L + 301.
++  task automatic marker_while_held(int held_lane, int lane);
++    longint marker_edge;
++    longint write_ps;
++    longint visible;
++    longint fall_edge;
++    longint reset_ps;
++    longint sample;
++    string name;
++    name = $sformatf("lane %0d marker while held", lane);
++    clear_flags();
++    guard_packets();
++    marker_edge = marker_edge_after(lane, core_time(cycle + 60));
++    write_ps = lane_time(lane, marker_edge);
++    visible = visible_from(write_ps);
++    fall_edge = visible - 45;
++    drop_lock_at(held_lane, fall_edge, name);
++
++    reset_ps = write_ps - 1500;
++    wait_until(reset_ps);
++    set_lane_reset(lane, 0);
++    if (sampled_from(reset_ps) > visible - 1) begin
++      fail($sformatf("bench: %s: the core does not hold the lane at its marker", name));
++    end
++    wait_until(reset_ps + longint'(14.0 * period_ps));
++    set_lane_reset(lane, 1);
++    void'(sampled_from(reset_ps + longint'(14.0 * period_ps)));
++    sample = latest_sample_of_host(lane, marker_edge - lane_delay[lane], write_ps + 1);
++    if (entry_of(lane, sample) < 0) fail($sformatf("bench: %s: the lane side did not write the marker word", name));
++    note($sformatf("%s: lock fell at edge %0d, marker visible at %0d", name, fall_edge, visible));
++
++    while (cycle < fall_edge + MISSING_CYCLES + 1 + FLAG_LAG) @(posedge core_clk);
++    expect_rise(lane, fall_edge + MISSING_CYCLES + 1, name);
++    expect_faults((4'b0001 << held_lane) | (4'b0001 << lane), name);
++    release_lane(held_lane, fall_edge + 1400);
++    lock_hold_until = cycle + 2 + LANE_HOLD;
++    wait_lock(1200);
++  endtask
++
++  // Lane held_lane drops lock at L and stays in reset, and the search sees the other lane's
++  // marker word, written at count m, become visible at tv = L + 100. The lane's port reset is
++  // first sampled at tv + offset, and for offsets of 20 to 23 its lane side clears the write
++  // count from m + 8. The cleared pointer then selects entry m mod 8 again, which still holds
++  // the marker word. That entry must not restart the count, so the bit rises at tv + 290.
++  task automatic stale_marker_entry(int held_lane, int lane, int offset);
++    longint marker_edge;
++    longint write_ps;
++    longint visible;
++    longint fall_edge;
++    longint sample;
++    int marker_count;
++    string name;
++    name = $sformatf("lane %0d stale marker entry, reset at tv + %0d", lane, offset);
++    clear_flags();
++    guard_packets();
++    marker_edge = marker_edge_after(lane, core_time(cycle + 120));
++    write_ps = lane_time(lane, marker_edge);
++    visible = visible_from(write_ps);
++    fall_edge = visible - 100;
++    drop_lock_at(held_lane, fall_edge, name);
++
++    wait_until(write_ps + 1);
++    sample = latest_sample_of_host(lane, marker_edge - lane_delay[lane], write_ps + 1);
++    marker_count = (side_count[lane] + 15) % 16;
++    if (entry_of(lane, sample) != marker_count % 8) begin
++      fail($sformatf("bench: %s: the marker word is not in entry %0d", name, marker_count % 8));
++    end
++    while (cycle < visible + offset - 1) @(posedge core_clk);
++    #(PIN_DELAY_PS);
++    set_lane_reset(lane, 0);
++    while (cycle < visible + 40) @(posedge core_clk);
++    if (side_cleared_from[lane] != (marker_count + 8) % 16) begin
++      fail($sformatf("bench: %s: write count cleared from %0d, the case needs %0d", name, side_cleared_from[lane],
++                     (marker_count + 8) % 16));
++    end
++    if (entry_of(lane, sample) != marker_count % 8) begin
++      fail($sformatf("bench: %s: the marker entry was written again", name));
++    end
++    note($sformatf("%s: lock fell at edge %0d, marker visible at %0d, count cleared from %0d", name, fall_edge, visible,
++                   side_cleared_from[lane]));
++
++    while (cycle < visible + MISSING_CYCLES + 2 + FLAG_LAG) @(posedge core_clk);
++    expect_rise(lane, visible + MISSING_CYCLES + 2, name);
++    expect_faults((4'b0001 << held_lane) | (4'b0001 << lane), name);
++    release_lane(lane, visible + offset + 1500);
++    release_lane(held_lane, fall_edge + 3000);
++    lock_hold_until = cycle + 2 + LANE_HOLD;
++    wait_lock(1200);
++  endtask
++
 +  task automatic test_lane_fault();
 +    real phases[LANES];
 +    int delays[LANES];
 +    string causes[LANES];
-+    watchdog_cycles = 30000;
++    watchdog_cycles = 50000;
 +
 +    note("lane 2 clock never started");
 +    random_lanes();
@@ -814,6 +979,16 @@ diff -ruN a/tb/gayal_dpc_tb.sv b/tb/gayal_dpc_tb.sv
 +    expect_missing_rise(2, "lane 2 clock never started");
 +    expect_faults(4'b0100, "lane 2 clock never started");
 +    for (int trial = 0; trial < 8; trial++) lane_side_trial(2, trial);
++
++    note("markers of a lane that the core holds");
++    for (int n = 0; n < LANES; n++) phases[n] = mid_cycle_phase() + real'(n) * period_ps;
++    delays = '{1, 0, 2, 1};
++    relane_start(phases, delays);
++    wait_lock(1200);
++    marker_while_held(0, 2);
++    for (int offset = 20; offset <= 23; offset++) begin
++      stale_marker_entry((offset - 17) % LANES, (offset - 19) % LANES, offset);
++    end
 +
 +    note("4 words of skew and a word of wander each way, markers 24 cycles apart");
 +    delays = '{4, 3, 1, 0};
@@ -918,7 +1093,7 @@ diff -ruN a/tb/gayal_dpc_tb.sv b/tb/gayal_dpc_tb.sv
    task automatic test_config();
      logic [63:0] packet;
      longint frame;
-@@ -2479,11 +3005,22 @@
+@@ -2479,11 +3169,22 @@
  
    initial begin
      real period_ns;
@@ -941,7 +1116,7 @@ diff -ruN a/tb/gayal_dpc_tb.sv b/tb/gayal_dpc_tb.sv
      random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
      model = new(TAPS);
      for (int i = 0; i < 8; i++) void'(random_next());
-@@ -2499,6 +3036,7 @@
+@@ -2499,6 +3200,7 @@
        "slip": test_slip();
        "standby": test_standby();
        "fault_edges": test_fault_edges();

@@ -154,6 +154,11 @@ build = "make --no-print-directory lane-fault-sources LANE_FAULT_EXTRA=tests/cas
 fails = "bench"
 
 [[fault]]
+name = "lane_fault_missing_restart_held"
+build = "make --no-print-directory lane-fault-sources LANE_FAULT_EXTRA=tests/cases/faults/lane_fault_missing_restart_held.patch"
+fails = "bench"
+
+[[fault]]
 name = "lane_fault_sides_swapped"
 build = "make --no-print-directory lane-fault-sources LANE_FAULT_EXTRA=tests/cases/faults/lane_fault_sides_swapped.patch"
 fails = "bench"
