@@ -12,8 +12,8 @@ changed for the lane side's applied reset and the power grid. Rows from R26
 come from a review of release 1.1's lane-fault rule, which works each case
 through a short simulation of the patched RTL outside the bench. R30 is a
 fault of release 1.1's missing-marker count, mended in release 1.1.1, and
-rows from R31 come from a review of the rule as changed with that mend, in
-the same way. The fix
+rows R31 to R33 come from a review of the rule as changed with that mend, in
+the same way. R34 was found by reading the RTL for R30's test. The fix
 column says what the design does now, as defined in "GAYAL-DPC interface"
 and "GAYAL-DPC specification", and says so where a row needed no change or
 its fix is not built. Rows R16, R17 and R21 describe release 1.1, whose RTL
@@ -488,7 +488,13 @@ R26 and the new outcomes of R16, R17 and R21 on the patched copy.
        that the core holds. The interface and the specification say that a
        marker that becomes visible while the core holds the lane does not
        restart the count.
-     - TESTNAME_R30. Planted fault
+     - ``+test=lane_fault``, step "markers of a lane that the core holds":
+       the first case on lane 2 (bit at ``L + 289``) and the second with
+       the reset first sampled at ``tv + 20`` to ``tv + 23`` on lanes 1, 2,
+       3 and 0 (bit at ``tv + 290``), each with the bench's check that the
+       marker word was written, the lane was held and the entry was not
+       written again. On the release 1.1 RTL the bit never rises in the
+       first case and comes at ``tv + 322`` in the second. Planted fault
        ``lane_fault_missing_restart_held`` (the unqualified restart) must
        fail the bench.
    * - R31
@@ -509,6 +515,21 @@ R26 and the new outcomes of R16, R17 and R21 on the patched copy.
      - The review's simulation, with the jump in the cycles that end at
        ``R - 2``, ``R - 1``, ``R`` and ``R + 1``: only ``R - 1`` and ``R``
        differ from the fault table. Not in the bench.
+   * - R34
+     - Minor
+     - A pointer jump clears the settle count only at the next edge, so in
+       the cycle in which the jump first shows the lane is still eligible.
+       In that cycle the search and the missing-marker count take the entry
+       that the old read pointer selects, which can be a stale marker. For
+       a late lane reset the applied reset reaches the core a lane edge
+       before the cleared pointer (interface, section "Resets"), so the lane
+       is already held. A jump without a reset needs a lane clock outside
+       its specification.
+     - Not fixed in release 1.1.1, whose only RTL change is R30. The
+       proposed fix qualifies the search and the count with the jump as
+       well.
+     - Found by reading the RTL while writing R30's test. Not in the bench
+       and not simulated.
    * - R32
      - Minor
      - The ports table named only a loss of lock and a missing marker as
@@ -579,13 +600,13 @@ would rise by about one channel's clock power, which stays under the 15%
 limit, so the standby check does not catch it either. The mutant stays a
 listed survivor (29 of 30 over all modules, 20 of 20 in the control logic).
 
-The patched copy of release 1.1 keeps the same survivor and no other (29 of
+The patched copy of release 1.1.1 keeps the same survivor and no other (29 of
 30 over all modules, 20 of 20 in the control logic, lines and branches at
-100%). The drawn mutants may miss the changed logic, so seven faults are
+100%). The drawn mutants may miss the changed logic, so eight faults are
 planted in it by hand (tests/cases/faults/), and sign-off's fault check of
-release 1.1 must see the bench fail on each: the missing count paused while
-either reset holds the lane, the same paused also through the 32 cycles as
-in release 1.0.1, a two-two window that
+release 1.1.1 must see the bench fail on each: the missing count cleared while
+either reset holds the lane, the same cleared also through the 32 cycles as
+in release 1.0.1, the count restarted by a marker of a held lane, a two-two window that
 blames nobody, the found and the missing side swapped, the blame count kept
 through a lock, the bit set at the third blame, and blames made while a lane
 is held. A blame count that never wraps cannot be seen at the ports, because

@@ -706,7 +706,7 @@ relock after a core reset or a lane reset blames a lane at most twice and
 never sets the bit of a lane that was not held. A lane reset during a search
 can set the reset lane's own bit, when the reset costs the lane its marker
 for 288 cycles of search, as a lane reset while locked does at once. Release
-1.0.1 has neither rule. Its count paused while the lane was held, and a
+1.0.1 has neither rule. Its count stayed at zero while the lane was held, and a
 rejected window blamed nobody.
 
 While locked, each read of lane ``N``'s word ``j`` at edge ``r`` is watched:
