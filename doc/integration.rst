@@ -14,10 +14,10 @@ s2-signoff). Release 1.0 rebuilt that layout with ``make signoff`` from an
 empty build folder (run m1-make-signoff), and its clock tree, pointer,
 model read-back and sign-off figures came out the same.
 
-Release 1.1
------------
+Release 1.1.1
+-------------
 
-Release 1.1 reports two lane faults that release 1.0.1 left silent, on the
+Release 1.1.1 reports two lane faults that release 1.0.1 left silent, on the
 same ``stat_lane_fault[3:0]`` bits. A lane that shows no marker for 288
 cycles of search is flagged whatever holds it, so a lane whose clock stopped
 inside its reset, or never started, is now flagged in every case. A lane
@@ -27,6 +27,10 @@ buffer (interface, sections "Lock" and "Status outputs"). No port, pin,
 clock, mode, throughput or latency changes, and the abstract LEF is the same
 file.
 
+Release 1.1.1 replaces release 1.1, whose missing-marker count was also
+restarted by a marker of a lane that the core held (design review, row
+R30). Nothing else in the function differs between the two.
+
 Two host habits now show in the flags. A lane held in reset through a search
 is flagged after 288 cycles, and so is a lane released more than about a
 frame after the core. A lane released shortly after the core can be flagged
@@ -34,51 +38,53 @@ as well, when its first marker becomes visible inside its 32 cycles of hold
 and its next one becomes visible 287 or more cycles after the core left
 reset (core released at edge 7, lane 1 about 7 cycles later, its hold
 ending at 58, its marker visible at 45 and the next at 301: the bit is due
-at 296). So every
-host clears the flags with a CLEAR packet after the first lock, as it would
-after any lane fault.
+at 296). So every host clears the flags with a CLEAR packet after the first
+lock, as it would after any lane fault.
 
-The change was made as an ECO on the signed-off 1.0.1 database, so the
-layout keeps every placed cell and the clock tree of release 1.0.1 and only
-the logic of the changed registers differs; sign-off's frozen check found no
-change in ports, pins, pin order, outline, placement or clock tree beyond
-the listed cells (run m3-make-signoff). The ECO removed the 117 cells of the
-old cones of the 40 changed registers, added the 485 logic cells of their
-new cones, the 8 flops of the blame counts and one hold buffer, and rerouted
-the nets that these touch and their neighbours (853 nets whose wires differ
-from 1.0.1). The new flops sit on scan chain 0, which grows from 855 to 863
-flops; the scan ports, their order and the other eleven chains are as they
-were, so the chip's scan patterns must be generated again for chain 0.
+The change is an ECO on the signed-off 1.0.1 database, so the layout keeps
+every placed cell and the clock tree of release 1.0.1 and only the logic of
+the changed registers differs. Sign-off's frozen check found no change in
+ports, pins, pin order, outline, placement or clock tree beyond the listed
+cells (run m5-make-signoff). The ECO removed the 117 cells of the old cones
+of the 40 changed registers, added the 484 logic cells of their new cones,
+the 8 flops of the blame counts and one hold buffer, and rerouted the nets
+that these touch and their neighbours (848 nets whose wires differ from
+1.0.1). The new flops sit on scan chain 0, which grows from 855 to 863
+flops. The scan ports, their order and the other eleven chains are as they
+were, so the chip's scan patterns must be generated again for chain 0. The
+same holds against release 1.1, whose ECO the same script made from the
+RTL before the mend.
 
-What the chip takes again for release 1.1 (run m3-make-signoff, built by
+What the chip takes again for release 1.1.1 (run m5-make-signoff, built by
 ``make lane-fault-views``):
 
 - The GDS, netlist and SPEF of the ECO layout.
 - The twelve timing models in views/lane_fault/, a late and an early model
   for ``func`` and ``shift`` at SS, TT and FF. Each pair reads back within
   2 ps of the flat ECO layout at every port (804 port slacks in ``func``,
-  852 in ``shift``, 0 more than 2.0 ps optimistic). Against the models of
-  release 1.0.1 they hold the same tables, and no value moves by more than
-  3.7 ps (the setup and hold constraints of ``lane_data2[23]`` on
-  ``lane_clk2`` at SS; 2.5 ps at TT and 2.3 ps at FF), from
+  852 in ``shift``, 0 more than 2.0 ps optimistic). They hold the same
+  tables as the models of releases 1.0.1 and 1.1, and no value moves by
+  more than 3.4 ps against release 1.0.1 (the setup constraint of
+  ``lane_data2[23]`` on ``lane_clk2`` at SS) or 3.2 ps against release 1.1
+  (``lane_data2[32]`` on ``lane_clk2`` at SS), from
   ``scripts/compare_models.py``.
 - The SDC of both modes. Its clocks, budgets and exceptions are those of
-  release 1.0.1 line for line; only the reference pins differ, because each
-  port budget hangs on the register at its clock's mean insertion, which
-  the ECO layout picks again (another register of the same clock).
+  release 1.0.1 line for line. Only the reference pins can differ, because
+  each port budget hangs on the register at its clock's mean insertion,
+  which each layout picks again.
 
 The abstract LEF is release 1.0.1's file, byte for byte, and sign-off's
 rebuilt check holds the ECO's LEF to it.
 
-The block's figures for the chip move little (m3-make-signoff against
-m2-make-signoff): setup at SS +20.5 ps against +20.6 ps, hold at FF +9.7 ps
-against +9.5 ps, setup in shift at SS +427.9 ps against +434.1 ps, the same
-``core_clk`` insertion and skew (325.1 / 68.8 ps at SS, 222.2 / 62.9 ps at
-FF), the worst lane clock insertion 126.3 ps against 126.1 ps, power over
-the full-load window 188.2 mW and the static IR drop 1.40% on VSS and 0.95%
-on VDD, both as before, and the standby ratio 11.1% against 11.0%. The other
-sections give the figures of release 1.0.1's layout; where release 1.1
-differs, it is by these amounts.
+The block's figures for the chip move little (m5-make-signoff, release
+1.1.1 against the 1.0.1 layout of the same run): setup at SS +20.1 ps
+against +20.6 ps, hold at FF +9.6 ps against +9.5 ps, setup in shift at SS
++434.9 ps against +434.1 ps, the same ``core_clk`` insertion and skew
+(325.1 / 68.8 ps at SS, 222.2 / 62.9 ps at FF), the worst lane clock
+insertion 126.5 ps against 126.1 ps, power over the full-load window
+188.2 mW and the static IR drop 1.40% on VSS as before, and the standby
+ratio 11.1% against 11.0%. The other sections give the figures of release 1.0.1's layout.
+Where release 1.1.1 differs, it is by these amounts.
 
 Outline and pins
 ----------------
@@ -188,6 +194,14 @@ Every domain meets both limits at both corners. The ``core_clk`` sinks
 include the 48 macro clock pins, each driven by its own buffer or inverter
 beside the macro, and the four channel and four write clock gates stand at
 the first branch in the middle of the die.
+
+The table macros write on the falling edge of ``core_clk``, because the
+write-gated clock is inverted at each macro, so the table write path has half
+a cycle. Sign-off times an ideal 50% waveform, and that path's setup slack at
+SS (+20.1 ps on the layout of release 1.1.1, m5-make-signoff) is the block's
+whole tolerance for a short high phase. The high phase of ``core_clk`` at
+the block's pin must therefore be at least 451 ps (47.9% of the period). The
+timing models do not carry this limit.
 
 Ports and budgets
 -----------------
