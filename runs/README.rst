@@ -275,6 +275,18 @@ better, with every lane clock met.
      - 9,532 um2
      - 66,439 placed, 57,740 logic
      - 55.8%
+   * - m5-make-signoff
+     - The stages of ``make signoff`` from an empty build folder for release 1.1.1 (the ECO made again from the mended RTL), then the release run s7-release and DRC draws of the ECO layout
+     - 2, 42584ac (layout), 71b6058 (bench), 13cb0bf (models, release run)
+     - +20.1 ps
+     - 0
+     - met
+     - +9.6 ps at FF, both modes
+     - 0
+     - 0 router, 0 deck in 7 draws
+     - 9,532 um2
+     - 66,438 placed, 57,863 logic
+     - 55.8%
 
 Cell area counts the standard cells with the 6,254 tap and end cells, and the
 cell count leaves those out. Utilization is over the core with the 24 macros.
@@ -284,8 +296,8 @@ with ideal clocks, and is repaired only after the clock tree. From c1-cts-stock
 on, timing is with the built tree, hold is at FF, and the WNS of c1 and c2 is
 that of the register paths with placement parasitics. The figures of r1-route
 come from the sign-off run s1-signoff on its layout, those of e2-eco from
-s2-signoff, those of m1-make-signoff, m2-make-signoff, m3-make-signoff
-and m4-make-signoff (their ECO layout) from their own sign-off runs, those of r3-rebuild from
+s2-signoff, those of m1-make-signoff, m2-make-signoff, m3-make-signoff,
+m4-make-signoff and m5-make-signoff (their ECO layout) from their own sign-off runs, those of r3-rebuild from
 s4-signoff, and those of l1-lane-fault-eco from the figures its sign-off run
 recorded in runs/signoff.csv (its verdict was not read; see its record). The SLVT share was 6.6% up to p3 and 10.0% on e2-eco.
 
@@ -313,16 +325,21 @@ The ECO of release 1.1 on that layout has its own record
 (l1-lane-fault-eco), and so has the rebuild of release 1.1 by ``make
 signoff`` from an empty build folder, with its release run and the DRC draws
 over the ECO's changed windows (m3-make-signoff), and the same at the
-commit of release 1.1 (m4-make-signoff). runs/eco_drc_windows.tsv
-lists those windows (written by ``scripts/eco_drc_windows.py``) and
-runs/drc_windows_lane_fault.tsv the windows of each draw on the ECO layout
-(written by ``scripts/drc_windows.py --list``).
+commit of release 1.1 (m4-make-signoff). Release 1.1.1, the same ECO made
+again from the mended RTL, has the record m5-make-signoff, with its release
+run s7-release and the DRC draws over its changed windows.
+runs/eco_drc_windows.tsv lists the windows that hold a change of the
+release 1.1 ECO (written by ``scripts/eco_drc_windows.py``) and
+runs/drc_windows_lane_fault.tsv the windows of each draw on its layout
+(written by ``scripts/drc_windows.py --list``), from m3-make-signoff;
+runs/eco_drc_windows_m5.tsv and runs/drc_windows_m5.tsv give the same for
+release 1.1.1 from m5-make-signoff.
 routed_layout.png
 shows the GDS of m1-make-signoff. lane_fault_eco.png, drawn by ``make
-lane-fault-image`` (flow/eco_image.py) from m3-make-signoff's GDS before and
-after the ECO of release 1.1, shows the die with the macros in grey, the
+lane-fault-image`` (flow/eco_image.py) from m5-make-signoff's GDS before and
+after the ECO of release 1.1.1, shows the die with the macros in grey, the
 cells that the ECO added in red and removed in light blue, the wires that it
-changed on M3 to M7 in yellow, and the 36 DRC windows that hold a change
+changed on M3 to M7 in yellow, and the 37 DRC windows that hold a change
 outlined in blue; all lie in the west strip and the first macro column.
 
 ``make image`` draws the placed design into placed_layout.png, here from
